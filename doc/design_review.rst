@@ -1,0 +1,177 @@
+Summer-LLR design review
+========================
+
+Before design work, the plan's review worked concrete cases through the plan
+and found the faults R1 to R13, and a second reading of the plan found S1 to
+S4. Each row gives the failing case, its severity (S for wrong data, a missed
+target or a blocked hand-off, M for a budget or closure risk), the fix that the
+plan specifies for the design, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 5 32 32 26
+
+   * - #
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - S
+     - The mapper read half a group a cycle while updates held whole groups.
+       With three dies interleaved at full rate it fell behind, so complete
+       slots piled up, or ingress stalled when the mapper was forced in.
+     - Every bank operation reserves a whole group. A column read takes all
+       four banks in one cycle and gives two beats. A group is busy 384 of
+       540 cycles.
+     - workload run (ingress_stall_cycles, ingress_permille, no dropped
+       beat), mapping run
+   * - R2
+     - S
+     - llr_ready registered at its pin. For ready 1, 1, 0, 1, 1 the output
+       advanced on the stale copy, losing one beat and sending the next
+       twice. Waiting for the registered ready halved the rate.
+     - llr_ready drives the output register's load enable directly, within
+       507 ps. A skid register keeps it away from the FIFO pointers, and the
+       registered copy only returns credits.
+     - backpressure run (single-cycle drops at every beat position, every
+       LLR checked), sign-off slack in func and capture
+   * - R3
+     - S
+     - An output FIFO sized for the reads in flight held each entry for the
+       whole 7 to 8 cycle credit loop, so a codeword took about 410 to 448
+       cycles.
+     - Each half's output FIFO covers the 8-cycle credit loop (8 beats), and
+       a column read needs two free entries.
+     - mapping run (map_cycles), backpressure run
+   * - R4
+     - S
+     - ingress_stall_cycles alone reads 0 when the bench holds in_valid low
+       for lack of an armed slot, or sends beats to an unarmed slot that are
+       then dropped.
+     - The workload traffic is fixed (three dies, bursts of four, re-arm on
+       done). The run fails on any dropped beat and also reports
+       ingress_permille over every ch_clk cycle of its window.
+     - workload run, both figures as limits
+   * - R5
+     - S
+     - An OCC that switched over on scan_en needed edges of the clock it
+       left. With scan_clk parked the PLL leg never opened, a pclk capture
+       pulse leaked to core flops, shift lost edges on return, and mission
+       mode could start stuck on scan_clk.
+     - The switch is selected by test_mode alone and cleared asynchronously
+       onto the PLL clock. In test mode one ICG gates scan_clk (scan_en) and
+       one gates the PLL clock (synchronized pulse counter). Every SDC sets
+       test_mode.
+     - OCC simulation of both OCCs (shift, capture, shift, one and two
+       pulses, pclk capture pulse), sign-off slack in capture
+   * - R6
+     - S
+     - A ch reset dropped up to 9 beats, so a rank stopped short and the slot
+       never completed, and a reread counted columns twice. A repeated beat
+       did the same, and only a core reset got out of it.
+     - A 4-bit arrival count for each slot and column. A beat to a full
+       column is dropped and recorded. A slot completes when all 128 columns
+       hold the read count. An abort returns a filling slot to idle.
+     - errors run (lost beat, repeated beat, abort and re-arm, then a clean
+       codeword)
+   * - R7
+     - S
+     - Each side of the ingress FIFO waited for the other to leave reset, so
+       in_ready never rose after power-on or a core reset.
+     - Each side is reset from both reset ports, each synchronized into its
+       own clock. Only in_ready waits for the core side's reset-done flag.
+     - resets run (power-on, each reset alone in mid-traffic, both together,
+       first beat after each)
+   * - R8
+     - S
+     - An arm with read count 0 completed the slot at once and streamed stale
+       counts to the decoder.
+     - An arm with read count 0, or of a slot that is not idle, ends with
+       apb_pslverr, sets ERROR.arm_refused and changes nothing.
+     - errors run (both refused arms, then a normal arm)
+   * - R9
+     - S
+     - The kit's models of both macros OR each write into the old word. A
+       count of 1 plus one reads back 3, a first read keeps old counts and a
+       table rewrite keeps old bits.
+     - Simulation uses our own overwrite models of both macros. Figures that
+       rest on the abstract views are marked as estimates.
+     - saturation run, workload run (first reads over old counts),
+       apb_table run (rewrite that clears bits)
+   * - R10
+     - S
+     - core_rst_n falling 0.3 ns after a ch_clk edge left in_ready high until
+       the next edge, so a beat was accepted in reset. llr_valid could do the
+       same for up to 0.89 ns.
+     - in_ready, llr_valid and apb_pready are forced low asynchronously as
+       soon as their domain's reset is asserted.
+     - resets run (reset edge swept across a whole ch_clk and core_clk
+       period)
+   * - R11
+     - S
+     - A rectangular die with a blockage over the notch gave a square LEF, so
+       the decoder's buffer could not sit in the notch and the LLR pins lay
+       inside the block.
+     - The die area is the L itself, with the LLR pins on the notch's inner
+       edges. If a tool cannot take it, the item stays pending with its
+       reason.
+     - floorplan check (outline, pin sides), sign-off placement check, the
+       hand-off LEF
+   * - R12
+     - M
+     - Insertion of 350 ps through OCC A had no budget. Sinks lie up to
+       270 um from the south-edge pin, and a stock tree lands near 400 ps.
+     - Budget of 60 ps OCC, 150 ps spine, 100 ps leaves and lane gates and
+       40 ps spare. Scripted M6/M7 spine with a non-default rule, macro clock
+       pins facing the root, SLVT allowed on the spine.
+     - clock insertion and skew script, every corner, func and capture
+   * - R13
+     - M
+     - Counted from the clock port, the LLR budget keeps 140 ps after 350 ps
+       of insertion. Counted from the mean arrival it keeps 507 ps, but a
+       port register far from the mean loses the difference.
+     - Port registers drive their pins with no logic between and sit within
+       5% of the period of the mean arrival. At LANES = 32 each notch edge
+       still gets LANES/2 lanes.
+     - sign-off clocks check (port skew), sign-off slack in func and capture
+   * - S1
+     - S
+     - A decoder that waits for llr_valid before raising llr_ready hangs if
+       the output register loads only on llr_ready.
+     - Fixed in the specification and design. The output register loads when
+       llr_ready is high or llr_valid is low, and llr_valid never depends on
+       llr_ready.
+     - waitvalid run
+   * - S2
+     - S
+     - Tags carry no codeword identity. After an abort or a ch or core reset,
+       old beats can be counted into a re-armed slot and complete it with
+       wrong counts.
+     - Fixed in the specification and design. Firmware stops the backend's
+       traffic for the slot and waits for SLOT_STATE.ingress_empty before
+       re-arming. The flag never reads 1 while an unchecked beat is inside.
+     - errors run (abort, wait, re-arm), resets run (ch and core reset in
+       mid-traffic, then the same)
+   * - S3
+     - S
+     - An asynchronous reset assertion can reach different flops on different
+       edges, and a table write in flight can land at a wrong address.
+     - Fixed in the specification and design. Internal logic is reset
+       synchronously by a copy synchronized in assertion and release, so a
+       domain enters reset on one edge and the reset net is timed like data.
+       Only the three transfer outputs are forced low asynchronously.
+     - resets run (core reset during table writes, tables read back),
+       sign-off slack in func
+   * - S4
+     - S
+     - A table rewrite takes two 32-bit APB writes, and a mapper fetch between
+       them would map with half an old and half a new table.
+     - Fixed in the specification and design. TABLE_LO only loads a staging
+       register, and TABLE_HI writes all 64 bits in one memory write.
+     - apb_table run (TABLE_HI write against a slot start)
+
+The runs named here are the ones that must pass for each row. None had run when
+the table was written, so a row counts as covered only once its run has passed,
+and the results stand in the run records. Later changes of the architecture get
+the same review before they are built.
