@@ -1,0 +1,112 @@
+# Summer-LLR build: synthesis and layout through placement
+
+SHELL := /bin/bash
+BUILD := build/flow
+LOGS := $(BUILD)/logs
+
+RTL := rtl/summer_llr.sv $(filter-out rtl/summer_llr.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := sdc/func.sdc
+SDC_FILES := $(sort $(wildcard sdc/*.sdc sdc/*.tcl))
+SETTINGS := flow/settings.tcl
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+-include tb/tb.mk
+-include tests/checks.mk
+
+export FLOW_BUILD := $(abspath $(BUILD))
+export FLOW_SDC := $(abspath $(SDC))
+export FLOW_NETLIST := $(abspath $(BUILD)/synth.v)
+
+# Each step is redone when the content of its inputs changes, not their dates:
+# STEP.inputs holds their hashes and is rewritten only when these differ.
+define hash_inputs
+	@mkdir -p $(LOGS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call timed,NAME,COMMAND): run with the log and the time and peak memory kept
+timed = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/times.txt $(2) > $(LOGS)/$(1).log 2>&1 \
+  || { tail -20 $(LOGS)/$(1).log; exit 1; }
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place picture ci-flow flow-checks FORCE
+all: place
+
+FORCE:
+
+# synthesis
+$(BUILD)/synth.inputs: $(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
+	$(call hash_inputs,$(RTL) $(SDC_FILES) $(SYNTH_SCRIPT))
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(call timed,synth,$(call synthesize,$(BUILD),$(SDC),$(RTL)))
+
+synth: $(BUILD)/synth.v
+
+# layout stages, each from the database of the one before
+$(BUILD)/1_floorplan.inputs: $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(BUILD)/2_macros.inputs: $(BUILD)/1_floorplan.odb flow/macros_pins_pdn.tcl flow/macros.tcl flow/pins.tcl \
+  flow/pdn.tcl $(SETTINGS) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(BUILD)/3_swap.inputs: $(BUILD)/2_macros.odb flow/scan_swap.tcl $(SETTINGS) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(BUILD)/4_global.inputs: $(BUILD)/3_swap.odb flow/place.tcl $(SETTINGS) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(BUILD)/5_stitch.inputs: $(BUILD)/4_global.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(BUILD)/6_placed.inputs: $(BUILD)/5_stitch.odb flow/detail_place.tcl flow/report.tcl $(SETTINGS) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.inputs
+	$(call timed,1_floorplan,$(call layout,flow/floorplan.tcl))
+
+$(BUILD)/2_macros.odb: $(BUILD)/2_macros.inputs
+	$(call timed,2_macros,$(call layout,flow/macros_pins_pdn.tcl))
+
+$(BUILD)/3_swap.odb: $(BUILD)/3_swap.inputs
+	$(call timed,3_swap,$(call layout,flow/scan_swap.tcl))
+
+$(BUILD)/4_global.odb: $(BUILD)/4_global.inputs
+	$(call timed,4_global,$(call layout,flow/place.tcl))
+
+$(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.inputs
+	$(call timed,5_stitch,$(call layout,flow/scan_stitch.tcl))
+
+$(BUILD)/6_placed.odb: $(BUILD)/6_placed.inputs
+	$(call timed,6_placed,$(call layout,flow/detail_place.tcl))
+
+$(BUILD)/placed.def: $(BUILD)/6_placed.odb
+	cp $(BUILD)/6_placed.def $@
+
+floorplan: $(BUILD)/2_macros.odb
+place: $(BUILD)/placed.def
+
+# picture, drawn by OpenROAD since the layout tool draws none
+$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+picture: $(BUILD)/placed.png
+
+# CI: through global placement, with the flow checks and a DEF for the early sign-off run
+$(BUILD)/reports/checks.rpt: $(BUILD)/4_global.odb flow/checks.tcl $(SDC_FILES)
+	@mkdir -p $(BUILD)/reports
+	FLOW_CHECK_DB=$(abspath $<) $(call timed,checks,$(call layout,flow/checks.tcl))
+
+$(BUILD)/early.def: $(BUILD)/4_global.odb
+	cp $(BUILD)/4_global.def $@
+
+flow-checks: $(BUILD)/reports/checks.rpt
+	@cat $<
+
+ci-flow: flow-checks $(BUILD)/early.def

@@ -1,0 +1,18 @@
+# Picture of a layout from its DEF; run under openroad with QT_QPA_PLATFORM=offscreen.
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x128.lef
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros over a faint grid. Display settings only take effect through
+# save_image options when no window is open.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,145 @@
+source [file join [file dirname [info script]] settings.tcl]
+load_stage $build_dir/4_global.odb
+
+set block [ord::get_db_block]
+
+# Clock domain of a flop: walk back from its CLK pin through buffers and gates to
+# the OCC or the test mux that is the root of its domain.
+proc clock_domain {inst} {
+  global scan_domains
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set driver_inst [$driver getInst]
+    foreach {domain pattern first count} $scan_domains {
+      if {[string match $pattern [$driver_inst getName]]} { return $domain }
+    }
+    set iterm [$driver_inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$driver_inst findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# flops by domain
+set flops [dict create]
+set unassigned {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  set domain [clock_domain $inst]
+  if {$domain eq ""} {
+    lappend unassigned [$inst getName]
+    continue
+  }
+  dict lappend flops $domain $inst
+}
+if {[llength $unassigned]} {
+  error "scan flops without a known clock root: [lrange $unassigned 0 9]"
+}
+
+# Order a domain's flops along a serpentine over horizontal bands, so that each chain
+# cut from it is a compact region and neighbours on the chain are neighbours on the die.
+proc serpentine {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {int([ord::dbu_to_microns $y] / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
+}
+
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  global block
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Remove the tie and buffers that held a scan output low once nothing reads them.
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] > 0} { return }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs { remove_dead_drivers $input }
+}
+
+set chain_file [open $build_dir/chains.txt w]
+puts $chain_file "# chain position instance domain; chain N runs from scan_in\[N\] to scan_out\[N\], and each SDFH inverts (QN only)"
+foreach {domain pattern first count} $scan_domains {
+  if {![dict exists $flops $domain]} { error "no scan flops in domain $domain" }
+  set order [serpentine [dict get $flops $domain] $scan_band]
+  set total [llength $order]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set index [expr {$first + $chain}]
+    set begin [expr {$chain * $total / $count}]
+    set end [expr {($chain + 1) * $total / $count - 1}]
+    set members [lrange $order $begin $end]
+
+    # A chain must not end on a synchronizer's first stage: the nearest other flop
+    # moves to the end.
+    for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+      if {![string match $sync_first_stage [[lindex $members $last] getName]]} { break }
+    }
+    if {$last < 0} { error "chain $index holds only synchronizer first stages" }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+
+    set previous [port_net "scan_in\[$index\]"]
+    set position 0
+    foreach inst $members {
+      [$inst findITerm SI] disconnect
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst]
+      puts $chain_file "$index $position [string map {\\ {}} [$inst getName]] $domain"
+      incr position
+    }
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    set old_net [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $previous
+    if {$old_net ne "NULL"} { remove_dead_drivers $old_net }
+    puts [format "SCAN chain %2d %-8s %5d flops, ends at %s" $index $domain [llength $members] \
+      [[lindex $members end] getName]]
+  }
+}
+close $chain_file
+
+write_db $build_dir/5_stitch.odb
+write_def $build_dir/5_stitch.def
