@@ -176,6 +176,15 @@ module core_regs (
   end
 
   assign core_done = done;
-  assign core_error = (error != 3'd0);
+
+  // error level for the pclk synchronizer
+  // Registered, since an OR of flops in front of a synchronizer could glitch into it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      core_error <= 1'b0;
+    end else begin
+      core_error <= (error != 3'd0);
+    end
+  end
 
 endmodule

@@ -13,6 +13,7 @@ module reset_sync (
   logic stage1_q;
   logic stage2_q;
   logic stage3_q;
+  logic test_mode_n;
 
   always_ff @(posedge clk) begin
     stage1_q <= rst_n_in;
@@ -20,6 +21,20 @@ module reset_sync (
     stage3_q <= stage2_q;
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage3_q;
+  // test bypass
+  // Kit cells, so that synthesis cannot add a consensus term through which the raw
+  // reset would reach the domain's logic in mission mode.
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1(rst_n_in),
+    .A2(test_mode),
+    .B1(stage3_q),
+    .B2(test_mode_n),
+    .Y (rst_n_out)
+  );
 
 endmodule
