@@ -101,6 +101,10 @@ proc remove_dead_drivers {net} {
   foreach input $inputs { remove_dead_drivers $input }
 }
 
+set db [ord::get_db]
+set scan_out_gate AND2x2_ASAP7_75t_R
+set test_mode_net [[$block findBTerm test_mode] getNet]
+
 set chain_file [open $build_dir/chains.txt w]
 puts $chain_file "# chain position instance domain; chain N runs from scan_in\[N\] to scan_out\[N\], and each SDFH inverts (QN only)"
 foreach {domain pattern first count} $scan_domains {
@@ -123,6 +127,7 @@ foreach {domain pattern first count} $scan_domains {
 
     set previous [port_net "scan_in\[$index\]"]
     set position 0
+    set last_flop [lindex $members end]
     foreach inst $members {
       [$inst findITerm SI] disconnect
       [$inst findITerm SI] connect $previous
@@ -130,10 +135,20 @@ foreach {domain pattern first count} $scan_domains {
       puts $chain_file "$index $position [string map {\\ {}} [$inst getName]] $domain"
       incr position
     }
+    # The chain's end reaches its port through an AND with test_mode, as chain 15 does
+    # in the RTL, so that the scan outputs stand still at 0 in mission mode.
     set out_port [$block findBTerm "scan_out\[$index\]"]
     set old_net [$out_port getNet]
     $out_port disconnect
-    $out_port connect $previous
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gate_net
+    $out_port connect $gate_net
+    lassign [$last_flop getLocation] gate_x gate_y
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
     if {$old_net ne "NULL"} { remove_dead_drivers $old_net }
     puts [format "SCAN chain %2d %-8s %5d flops, ends at %s" $index $domain [llength $members] \
       [[lindex $members end] getName]]
