@@ -15,4 +15,6 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
-save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
