@@ -1,0 +1,3 @@
+# Flat Verilog netlist of a layout database
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
