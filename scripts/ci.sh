@@ -49,6 +49,8 @@ step flow make ci-flow place
 step floorplan-check make floorplan-check
 step vt-check make vt-check
 step equiv make equiv
+step scan-sim make scan-sim
+step equiv-scan-cases make equiv-scan-cases
 step signoff-early signoff_step build/signoff/ci-early --early build/flow/early.def -j "$jobs"
 
 echo "ci: ${passed} passed, ${failed} failed"
