@@ -14,6 +14,7 @@ SETTINGS := flow/settings.tcl
 include tools/tools.mk
 -include tb/tb.mk
 -include tests/checks.mk
+-include tests/equiv_scan.mk
 
 export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_SDC := $(abspath $(SDC))
