@@ -1,4 +1,4 @@
-# Summer-LLR build: synthesis and layout through placement
+# Summer-LLR build: synthesis, layout, GDS and the ECO stage
 
 SHELL := /bin/bash
 BUILD := build/flow
@@ -35,6 +35,7 @@ timed = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/times.txt $(2) > $(LOGS
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place picture ci-flow flow-checks FORCE
+.PHONY: cts route finish eco final gds final-picture clock-check flow-final
 all: place
 
 FORCE:
@@ -111,3 +112,67 @@ flow-checks: $(BUILD)/reports/checks.rpt
 	@cat $<
 
 ci-flow: flow-checks $(BUILD)/early.def
+
+# clock trees, timing repair at both corners in every mode, routing, fill and the ECO
+$(BUILD)/7_cts.inputs: $(BUILD)/6_placed.odb flow/cts.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(BUILD)/8_post_cts.inputs: $(BUILD)/7_cts.odb flow/post_cts.tcl $(SETTINGS) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(BUILD)/10_route.inputs: $(BUILD)/8_post_cts.odb flow/route.tcl $(SETTINGS) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(BUILD)/11_finish.inputs: $(BUILD)/10_route.odb flow/finish.tcl $(SETTINGS) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(BUILD)/final.inputs: $(BUILD)/11_finish.odb flow/eco.tcl $(SETTINGS) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.inputs
+	$(call timed,7_cts,$(call layout,flow/cts.tcl))
+
+$(BUILD)/8_post_cts.odb: $(BUILD)/8_post_cts.inputs
+	$(call timed,8_post_cts,$(call layout,flow/post_cts.tcl))
+
+$(BUILD)/10_route.odb: $(BUILD)/10_route.inputs
+	$(call timed,10_route,$(call layout,flow/route.tcl))
+
+$(BUILD)/11_finish.odb: $(BUILD)/11_finish.inputs
+	$(call timed,11_finish,$(call layout,flow/finish.tcl))
+
+$(BUILD)/final.def: $(BUILD)/final.inputs
+	$(call timed,12_eco,$(call layout,flow/eco.tcl))
+
+cts: $(BUILD)/8_post_cts.odb
+route: $(BUILD)/10_route.odb
+finish: $(BUILD)/11_finish.odb
+eco final: $(BUILD)/final.def
+
+# GDS: the DEF's wiring with the kit's cells, merged by KLayout
+GDS_PYTHON ?= $(PYTHON_EXE)
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	$(call timed,gds,$(GDS_PYTHON) flow/gds.py $(abspath $<) $(abspath $@))
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 || { tail -20 $(LOGS)/final_picture.log; exit 1; }
+
+final-picture: $(BUILD)/final.png
+
+# Insertion and skew through the OCCs at every corner in func and capture. With
+# CLOCK_CHECK_SPEF=build/signoff/.../parasitics it reads the sign-off extraction,
+# and CLOCK_CHECK_INSERTION_PS and CLOCK_CHECK_SKEW_PS override the 350 and 80 ps.
+$(BUILD)/reports/clock_check.rpt: $(BUILD)/final.def scripts/clock_check.tcl $(SDC_FILES)
+	CLOCK_CHECK_LAYOUT=$(abspath $<) CLOCK_CHECK_REPORT=$(abspath $@).new CLOCK_CHECK_SPEF=$(CLOCK_CHECK_SPEF) \
+	  CLOCK_CHECK_INSERTION_PS=$(CLOCK_CHECK_INSERTION_PS) CLOCK_CHECK_SKEW_PS=$(CLOCK_CHECK_SKEW_PS) \
+	  $(call timed,clock_check,$(call layout,scripts/clock_check.tcl))
+	mv $@.new $@
+
+clock-check: $(BUILD)/reports/clock_check.rpt
+	@cat $<
+
+flow-final: final gds final-picture clock-check

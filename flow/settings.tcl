@@ -23,6 +23,16 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+# The macros have one typical view, which serves both corners. The kit has two
+# SIMPLE_RVT_FF files, and the later one lacks some XOR and XNOR arcs, so the one
+# released with the other libraries is read.
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    set files [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
+    lappend fast_libs {*}[lsearch -all -inline -not $files *_250407.*]
+  }
+}
 
 # cells
 set site asap7sc7p5t
@@ -81,6 +91,27 @@ set scan_domains {
 set scan_band 10.8
 set sync_first_stage *.stage1_q*
 
+# clock tree: SLVT root and trunk, LVT leaves
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_trunk_buffer BUFx12_ASAP7_75t_SL
+set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_port_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set occ_gate_cell ICGx2_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_wire_layer M5
+
+# timing repair, margins in ps
+set modes {func shift capture}
+set port_buffer BUFx4_ASAP7_75t_L
+set setup_margin 5
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # Each stage after the floorplan starts from the database of the one before.
 proc load_stage {odb} {
   global slow_libs sdc_file platform_dir dont_use_cells
@@ -89,4 +120,39 @@ proc load_stage {odb} {
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
+}
+
+# From the clock tree on, every mode is timed at the slow and the fast corner, so that
+# repair sees shift-mode hold and capture-mode setup as well as mission mode.
+proc load_scenes {odb} {
+  global slow_libs fast_libs sdc_file platform_dir dont_use_cells modes lib_dir
+  foreach lib $slow_libs { read_liberty $lib }
+  foreach lib $fast_libs { read_liberty $lib }
+  read_db $odb
+  set sdc_dir [file dirname $sdc_file]
+  foreach mode $modes {
+    read_sdc -mode $mode $sdc_dir/$mode.sdc
+  }
+  set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
+  foreach mode $modes {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs $macro_libs]
+  }
+  set_mode [lindex $modes 0]
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+# Sources every mode's constraints again once the tree is built, so that port delays
+# count from the mean clock arrival of this layout.
+proc reread_constraints {} {
+  global sdc_file modes
+  set ::clock_tree_built 1
+  set sdc_dir [file dirname $sdc_file]
+  foreach mode $modes {
+    set_mode $mode
+    read_sdc $sdc_dir/$mode.sdc
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $modes 0]
 }

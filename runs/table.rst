@@ -38,3 +38,43 @@ The record of each run is the file of its name in this folder.
      -
      - 38,397
      - 18,599 with taps and macros
+   * - clock-tree
+     - 4f02033 and the flow stages
+     - clock tree
+     - (tree only)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - spine-trial
+     - 4f02033 and a scratch script
+     - clock tree
+     - (tree only)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - first-route
+     - 4f02033 and the flow stages
+     - ECO, sign-off slack, electrical, clocks
+     - +67.7
+     - 0
+     - +11.6 (func FF)
+     - 18 edges, all with free tracks
+     - 779 router markers at pins
+     - 41,988
+     - 6,885 cells, 11,938 macros
+   * - port-buffers
+     - 4f02033 and the flow stages
+     - ECO, sign-off slack, electrical, clocks
+     - +84.7
+     - 0
+     - +9.9 (shift FF)
+     - 16 edges, all with free tracks
+     - 779 router markers at pins, sign-off routing 0
+     - 42,348
+     - 6,888 cells, 11,938 macros
