@@ -85,7 +85,8 @@
       "+test=apb_table",
       "+test=saturation",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -109,6 +109,13 @@ module summer_llr_tb;
 
   // Clocks
 
+  bit scan_clock_on = 1;
+
+  // While a capture is driven by hand, the port processes below stand
+  // still, because the domains then see only the OCC pulses and not every
+  // edge of their clock pin.
+  bit capture_session = 0;
+
   task automatic run_clocks();
     real core_phase;
     real ch_phase;
@@ -130,7 +137,11 @@ module summer_llr_tb;
         forever #(pclk_period / 2) pclk = ~pclk;
       end
       begin
-        forever #(scan_period / 2) scan_clk = ~scan_clk;
+        // scan_clk stops low while scan_clock_on is clear
+        forever begin
+          #(scan_period / 2);
+          if (scan_clock_on || scan_clk) scan_clk = ~scan_clk;
+        end
       end
     join_none
   endtask
@@ -223,7 +234,7 @@ module summer_llr_tb;
     peak_on_accept();
   endfunction
 
-  always @(posedge ch_clk) begin : ingress_side
+  always @(posedge ch_clk) if (!capture_session) begin : ingress_side
     ch_cycle++;
     if (in_valid === 1'b1 && in_ready === 1'b1) begin
       accept_beat(ingress_current);
@@ -269,6 +280,7 @@ module summer_llr_tb;
   int llr_beat_index = 0;
   longint codeword_first_cycle = 0;
   int map_cycles_max = 0;
+  int map_cycles_by_slot[4] = '{0, 0, 0, 0};
   int codewords_out = 0;
   int llr_transfers = 0;
   bit held_valid = 0;
@@ -302,7 +314,7 @@ module summer_llr_tb;
     endcase
   endfunction
 
-  always @(posedge core_clk) begin : llr_side
+  always @(posedge core_clk) if (!capture_session) begin : llr_side
     bit transfer;
     core_cycle++;
     transfer = llr_valid === 1'b1 && llr_ready === 1'b1;
@@ -313,6 +325,7 @@ module summer_llr_tb;
         int cycles;
         cycles = int'(core_cycle - codeword_first_cycle + 1);
         if (cycles > map_cycles_max) map_cycles_max = cycles;
+        map_cycles_by_slot[llr_slot] = cycles;
         codewords_out++;
         llr_beat_index = 0;
         if (model.verbose) note($sformatf("last LLR beat of slot %0d", llr_slot));
@@ -865,6 +878,30 @@ module summer_llr_tb;
     if (figure > 1200) fail("peak issue rate below one beat per 1.2 core cycles");
     settle();
     check_registers();
+
+    // Slot 1 takes its later ranks on even columns first, so back-to-back
+    // read-modify-writes to one bank group keep the scheduler window full
+    // and beats wait in the check stage. Slot 2 is armed and aborted all
+    // the while, and slot 3 maps against the same traffic.
+    write_table(4, random_table());
+    arm(1, 6, 3);
+    arm(3, 1, 4);
+    for (int c = 0; c < 128; c++) send(make_beat(1, 0, c));
+    for (int c = 0; c < 128; c++) send(make_beat(3, 0, c));
+    for (int r = 1; r < 6; r++) begin
+      for (int c = 0; c < 128; c += 2) send(make_beat(1, r, c));
+      for (int c = 1; c < 128; c += 2) send(make_beat(1, r, c));
+    end
+    while (accepted_by_slot[1] < 140) @(posedge ch_clk);
+    while (accepted_by_slot[1] < 700) begin
+      arm(2, 1, 4);
+      abort(2);
+    end
+    wait_output_drained();
+    note($sformatf("slot 3 left in %0d core cycles against the conflicts", map_cycles_by_slot[3]));
+    if (map_cycles_by_slot[3] > 1024) fail("codeword took more than 1,024 core cycles to leave against bank conflicts");
+    settle();
+    check_registers();
   endtask
 
   // Mapping: one slot, no other traffic
@@ -1098,6 +1135,36 @@ module summer_llr_tb;
     wait_output_drained();
     settle();
     check_registers();
+
+    // Dropped beats of causes 1, 3 and 5 on every column of every slot
+    // change no count, so each slot still completes on its own beats.
+    // Column 127 gets no repeat, because that beat may meet the slot's
+    // completion.
+    write_reg(ADDR_ERROR, 32'h7);
+    clear_done();
+    for (int s = 0; s < 4; s++) begin
+      if (model.state[s] == QUEUED) wait_slot_idle(s);
+      arm(s, 2, s);
+    end
+    for (int c = 0; c < 128; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        b = make_beat(s, 0, c);
+        b.column[3:0] = 4'($urandom_range(1, 15));
+        send(b);
+        send(make_beat(s, 15, c));
+        send(make_beat(s, 2 + $urandom_range(12), c));
+      end
+    end
+    for (int c = 0; c < 128; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        send(make_beat(s, 0, c));
+        send(make_beat(s, 1, c));
+        if (c < 127) send(make_beat(s, 0, c));
+      end
+    end
+    wait_output_drained();
+    settle();
+    check_registers();
   endtask
 
   // APB registers and tables
@@ -1220,6 +1287,39 @@ module summer_llr_tb;
     check_irq();
     write_reg(ADDR_ERROR, 32'h1);
     check_irq();
+    check_registers();
+
+    // Access to another table than the one being fetched. The sweep above
+    // starts its access after the last beat, and the beat reaches the fetch
+    // long before the access reaches the core, so they never meet. Here the
+    // access starts on a pclk edge and the last beat 2 to 8 ns later, which
+    // puts the fetch and the access in one core cycle several times.
+    settle();
+    write_table(30, random_table());
+    for (int t = 31; t < 34; t++) write_table(t, random_table());
+    for (int k = 0; k < 48; k++) begin
+      int other;
+      slot = k % 4;
+      other = 31 + k % 3;
+      run_codeword(slot, 1, 30, 0, 0, 0);
+      void'(ingress_queue.pop_back());
+      wait_ingress_idle();
+      if (k % 2 == 0) write_reg(ADDR_TABLE + 12'(8 * other), $urandom);
+      @(posedge pclk);
+      fork
+        begin
+          #(2.0 + 0.125 * k);
+          send(make_beat(slot, 0, 127));
+        end
+        begin
+          if (k % 2 == 0) write_reg(ADDR_TABLE + 12'(8 * other + 4), $urandom);
+          else read_reg(ADDR_TABLE + 12'(8 * other + 4 * ((k / 2) % 2)), data);
+        end
+      join
+      wait_output_drained();
+      read_table(other);
+    end
+    settle();
     check_registers();
   endtask
 
@@ -1543,6 +1643,238 @@ module summer_llr_tb;
     wait_output_drained();
     settle();
     check_registers();
+
+    // Core reset while the output path is full in front of a stalled
+    // decoder, which keeps llr_ready low through the reset. The next
+    // codeword goes to a decoder that waits for llr_valid, so a part of the
+    // output path that kept a beat would show a stale lane.
+    for (int k = 0; k < 4; k++) begin
+      ready_mode = READY_OFF;
+      run_codeword(k, 1, k);
+      while (llr_valid !== 1'b1) @(posedge core_clk);
+      repeat (20 + 7 * k) @(posedge core_clk);
+      #(k * 0.2 + 0.01);
+      core_rst_n = 0;
+      flush_ingress();
+      model.core_reset();
+      llr_beat_index = 0;
+      #(40.0);
+      core_rst_n = 1;
+      core_reset_checks();
+      ready_mode = READY_WAIT_VALID;
+      ready_hold = k % 2;
+      ready_delay_max = 1 + k;
+      run_codeword((k + 1) % 4, 1 + k % 2, k);
+      wait_output_drained();
+      settle();
+      check_registers();
+    end
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // Scan: chain 15, the OCC capture pulses, and scan_en in mission mode
+
+  // Shifts chain 15 with some random bits ahead of the control word and
+  // checks scan_out[15] four edges behind scan_in[15], with a pause in
+  // shift that must keep the chain. control[0] is position 0, next to
+  // scan_in[15], so it goes in last.
+  task automatic shift_control(logic [3:0] control, int extra);
+    bit bits[$];
+    bit shifted[$];
+    logic held;
+    for (int i = 0; i < extra; i++) bits.push_back(1'($urandom));
+    for (int position = 3; position >= 0; position--) bits.push_back(control[position]);
+    @(negedge scan_clk);
+    test_mode = 1;
+    scan_en = 1;
+    foreach (bits[i]) begin
+      if (i == extra / 2) begin
+        scan_en = 0;
+        held = scan_out[15];
+        repeat (3) begin
+          scan_in[15] = 1'($urandom);
+          @(negedge scan_clk);
+          if (scan_out[15] !== held) fail("chain 15 moved with scan_en low");
+        end
+        scan_en = 1;
+      end
+      scan_in[15] = bits[i];
+      @(negedge scan_clk);
+      shifted.push_back(bits[i]);
+      if (shifted.size() >= 4 && scan_out[15] !== shifted[shifted.size() - 4])
+        fail($sformatf("scan_out[15] %b after shift %0d, expected %b", scan_out[15], shifted.size(),
+                       shifted[shifted.size() - 4]));
+    end
+    scan_en = 0;
+    scan_in = '0;
+    @(negedge scan_clk);
+    test_mode = 0;
+  endtask
+
+  // All three resets at once, from any state
+  task automatic reset_all();
+    core_rst_n = 0;
+    ch_rst_n = 0;
+    pclk_rst_n = 0;
+    flush_ingress();
+    model.core_reset();
+    model.pclk_reset();
+    llr_beat_index = 0;
+    #(41.0);
+    core_rst_n = 1;
+    ch_rst_n = 1;
+    pclk_rst_n = 1;
+    check_in_ready_rise();
+    repeat (12) @(posedge pclk);
+  endtask
+
+  // scan_en and scan_in move in mission mode, where they must do nothing
+  bit scan_wiggle = 0;
+
+  always @(negedge scan_clk) begin
+    if (scan_wiggle) begin
+      scan_en <= 1'($urandom);
+      scan_in <= '1;
+    end
+  end
+
+  // One capture with the control word already in chain 15. For the whole
+  // window the decoder is ready, a beat waits at the ingress and an APB
+  // write is on the pins, so each pulse of OCC A takes one LLR beat, each
+  // pulse of OCC B takes the beat in once, and the APB domain, which runs
+  // on the stopped scan_clk, must not answer.
+  task automatic capture(logic [3:0] control, beat_t b, bit apb_probe);
+    int core_pulses;
+    int ch_pulses;
+    logic [4*LANES-1:0] seen_data[$];
+    logic [1:0] seen_slot[$];
+    logic seen_last[$];
+    realtime seen_time[$];
+    realtime fall_time;
+    bit pready_seen;
+    core_pulses = control[0] ? (control[1] ? 2 : 1) : 0;
+    ch_pulses = control[2] ? (control[3] ? 2 : 1) : 0;
+
+    // a full output path in front of a stalled decoder
+    ready_mode = READY_OFF;
+    while (llr_valid !== 1'b1) @(posedge core_clk);
+    repeat (60) @(posedge core_clk);
+    wait_ingress_idle();
+    scan_clock_on = 0;
+    while (scan_clk !== 1'b0) #(1.0);
+    @(posedge core_clk);
+    capture_session = 1;
+    #(DRIVE);
+    llr_ready = 0;
+    in_valid = 0;
+
+    // test mode, then scan_en high and low with scan_clk stopped
+    test_mode = 1;
+    #(20.0);
+    scan_en = 1;
+    #(20.0);
+    llr_ready = 1;
+    in_valid = 1;
+    in_data = b.data;
+    in_slot = b.slot;
+    in_rank = b.rank;
+    in_column = b.column;
+    if (apb_probe) begin
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = 1;
+      apb_paddr = ADDR_IRQ_ENABLE;
+      apb_pwdata = {27'b0, ~model.irq_enable};
+    end
+    seen_data.push_back(llr_data);
+    seen_slot.push_back(llr_slot);
+    seen_last.push_back(llr_last);
+    seen_time.push_back($realtime);
+    if (llr_valid !== 1'b1) fail("llr_valid low before the capture");
+    #(2.0);
+    scan_en = 0;
+    fall_time = $realtime;
+    pready_seen = 0;
+    while ($realtime < fall_time + 120.0) begin
+      @(posedge core_clk);
+      #(DRIVE);
+      if (llr_data !== seen_data[$] || llr_slot !== seen_slot[$] || llr_last !== seen_last[$]) begin
+        seen_data.push_back(llr_data);
+        seen_slot.push_back(llr_slot);
+        seen_last.push_back(llr_last);
+        seen_time.push_back($realtime);
+      end
+      if (apb_pready === 1'b1) pready_seen = 1;
+      if (apb_probe && $realtime > fall_time + 1.5 * pclk_period) apb_penable = 1;
+    end
+    llr_ready = 0;
+    in_valid = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    #(5.0);
+    test_mode = 0;
+    @(posedge core_clk);
+    capture_session = 0;
+    held_valid = 0;
+    scan_clock_on = 1;
+
+    // the LLR beats taken, and the beats let in
+    note($sformatf("capture with control %b: %0d LLR beats taken", control, seen_data.size() - 1));
+    if (seen_data.size() - 1 != core_pulses) begin
+      fail($sformatf("capture with control %b took %0d LLR beats, expected %0d", control, seen_data.size() - 1,
+                     core_pulses));
+    end else begin
+      for (int i = 0; i < core_pulses; i++) begin
+        llr_transfers++;
+        if (model.check_llr(seen_data[i], seen_slot[i], seen_last[i])) begin
+          codewords_out++;
+          llr_beat_index = 0;
+        end else begin
+          llr_beat_index++;
+        end
+      end
+    end
+    if (core_pulses > 0 && seen_data.size() > 1 && seen_time[1] > fall_time + 6 * core_period + DRIVE)
+      fail($sformatf("first capture pulse %0.3f ns after scan_en fell", seen_time[1] - fall_time));
+    for (int i = 0; i < ch_pulses; i++) accept_beat(b);
+    if (pready_seen) fail("APB answered in capture with scan_clk stopped");
+  endtask
+
+  task automatic test_scan();
+    logic [31:0] data;
+    logic [3:0] controls[5];
+    beat_t b;
+    int ch_pulses;
+    controls = '{4'b0000, 4'b1101, 4'b0111, 4'b1100, 4'b0011};
+    foreach (controls[k]) begin
+      shift_control(controls[k], 12);
+      reset_all();
+      for (int t = 0; t < 2; t++) write_table(t, random_table());
+      write_reg(ADDR_IRQ_ENABLE, 32'h0A);
+      if (k == 0) scan_wiggle = 1;
+      arm(0, 2, 0);
+      send_codeword(0, 2);
+      arm(1, 1, 1);
+      b = make_beat(1, 0, 0);
+      capture(controls[k], b, k == 0);
+      scan_wiggle = 0;
+      scan_en = 0;
+      scan_in = '0;
+
+      // the rest of slot 1 in mission mode
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      ch_pulses = controls[k][2] ? 1 + controls[k][3] : 0;
+      if (ch_pulses == 0) send(b);
+      for (int c = 1; c < 128; c++) send(make_beat(1, 0, c));
+      wait_output_drained();
+      settle();
+      check_registers();
+      read_reg(ADDR_IRQ_ENABLE, data);
+      check_irq();
+      clear_done();
+      write_reg(ADDR_ERROR, 32'h7);
+    end
   endtask
 
   task automatic run_test();
@@ -1557,6 +1889,7 @@ module summer_llr_tb;
       "apb_table": test_apb_table();
       "saturation": test_saturation();
       "random": test_random();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

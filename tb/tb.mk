@@ -20,7 +20,8 @@ BENCH_RUNS = \
 	+test=apb_table \
 	+test=saturation \
 	+test=random,+seed=2 \
-	+test=random,+seed=3
+	+test=random,+seed=3 \
+	+test=scan
 
 comma = ,
 bench_name = $(subst +,,$(subst $(comma),_,$(subst =,-,$(1))))
