@@ -5,10 +5,20 @@ load_stage $build_dir/2_macros.odb
 # own flops run on the PLL clocks ahead of the switch, and the OCC control bits are
 # already a chain, so those stay plain.
 set block [ord::get_db_block]
-set scan_enable [$block findNet scan_en]
-if {$scan_enable eq "NULL"} {
-  error "no scan_en net"
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$scan_en_net eq "NULL" || $test_mode_net eq "NULL"} {
+  error "no scan_en or test_mode net"
 }
+
+# Scan enable of the flops
+# The flops shift only while test_mode is high as well, so that scan_en is ignored
+# in mission mode, as the interface specification says.
+set scan_gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_enable_gate]
+[$scan_gate findITerm A] connect $scan_en_net
+[$scan_gate findITerm B] connect $test_mode_net
+set scan_enable [odb::dbNet_create $block scan_enable]
+[$scan_gate findITerm Y] connect $scan_enable
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -585,6 +585,30 @@ def check(arguments):
         outputs = [name for name, direction in pins.items() if direction == "OUTPUT"]
         return len(inputs) == 1 and len(outputs) == 1 and "CLK" not in pins
 
+    # The chain end reaches its port through an AND with test_mode, so that the port
+    # stays at 0 in mission mode; such a gate passes the chain like a buffer.
+    def is_test_gate(instance, pin):
+        pins = master_of(instance)["pins"]
+        inputs = [name for name, direction in pins.items() if direction == "INPUT"]
+        if not design["components"][instance]["master"].startswith("AND2") or pin not in inputs:
+            return False
+        others = [instance_pins[instance].get(name) for name in inputs if name != pin]
+        if len(others) != 1 or others[0] is None:
+            return False
+        net = others[0]
+        for _ in range(8):
+            source = driver(net)
+            if source is None:
+                return False
+            if source[0] == "port":
+                return source[1] == "test_mode"
+            if not is_buffer(source[0]):
+                return False
+            buffer_inputs = [name for name, direction in master_of(source[0])["pins"].items()
+                             if direction == "INPUT"]
+            net = instance_pins[source[0]].get(buffer_inputs[0])
+        return False
+
     def next_in_chain(net, chain):
         frontier = [net]
         for _ in range(8):
@@ -597,7 +621,8 @@ def check(arguments):
                     elif owner != "PIN" and owner in design["components"]:
                         if pin == "SI" and is_scan_flop(owner):
                             found.append(("flop", owner))
-                        elif is_buffer(owner) and master_of(owner)["pins"].get(pin) == "INPUT":
+                        elif is_test_gate(owner, pin) or (is_buffer(owner)
+                                                           and master_of(owner)["pins"].get(pin) == "INPUT"):
                             outputs = [name for name, direction in master_of(owner)["pins"].items()
                                        if direction == "OUTPUT"]
                             output_net = instance_pins[owner].get(outputs[0])
