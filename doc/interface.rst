@@ -93,6 +93,11 @@ column: each cell's count rises by the beat's sense bit. The order in which
 beats reach a column does not change the result, so ranks may arrive out of
 order, interleaved with other slots, and back to back on one column.
 
+A slot stays filling until the last write into its cells has been done, a few
+core cycles after its last beat was accepted. A further beat of the slot in
+that time is dropped with cause 3 or 4, since every rank below the read count
+then has 128 accepted beats, and after completion with cause 2.
+
 In sustained operation the block takes one beat every ch_clk cycle with
 in_ready high, as long as the scheduler is not stalled by bank conflicts. The
 8-entry ingress FIFO absorbs the synchronizer round trip.
@@ -110,14 +115,16 @@ mapping     3     Being read out by the mapper
 ==========  ====  ======================================================
 
 An arm (register ARM) takes an idle slot to filling, with a read count of 1 to
-15 and a table index of 0 to 255. It clears the slot's 128 column counts and
-15 rank beat counts. A slot becomes complete when every column count equals
-the read count and the last write into its cells has been done. Complete slots
-are mapped one at a time, in the order in which they completed. When the
-mapper has read the slot's last column, the slot returns to idle and its DONE
-bit is set, even though some of its LLR beats may still be waiting in the
-output path. A slot may therefore be re-armed while its last beats are still
-leaving the block.
+15 and a table index of 0 to 255. It clears the slot's 128 column counts and 15
+rank beat counts. A slot becomes complete when every column count equals the
+read count and the last write into its cells has been done. Complete slots are
+mapped one at a time, in the order in which they completed. When the mapper has
+read the slot's last column, the slot returns to idle and its DONE bit is set,
+even though some of its LLR beats may still be waiting in the output path. Both
+happen in the core cycle after the mapper's last column read of the slot is
+granted, at least five core cycles before the beat with llr_last is offered. A
+slot may therefore be re-armed while its last beats are still leaving the
+block.
 
 An abort (register ABORT) takes a filling slot to idle at once. Beats of that
 slot that were checked before the abort and are still in the pipeline are
@@ -128,7 +135,10 @@ The block cannot tell an old beat from a new one: tags carry no codeword
 identity. After an abort, or after a ch_clk or core reset, firmware must stop
 the backend's traffic for the slot and wait until SLOT_STATE.ingress_empty
 reads 1 before arming the slot again. Beats that arrive after the re-arm are
-counted as the new codeword's.
+counted as the new codeword's. ingress_empty is 1 when no accepted beat waits in
+the FIFO or the check or is still on its way to a bank, as the core sees it. A
+beat accepted at the pins up to about 5 ns before the flag is sampled can still
+be missing from it.
 
 LLR output
 ----------
@@ -150,9 +160,16 @@ Beat ``4c + 2h + q`` (h and q each 0 or 1) carries on lane l < 16 cell
 ``128c + 64h + 16q + l`` and on lane l >= 16 cell ``128c + 64h + 32 + 16q +
 (l - 16)``. llr_last is high on beat 511.
 
-With the decoder always ready, the beats of one codeword leave in 256
-consecutive core_clk cycles (LANES = 64). Codewords leave in the order in
-which they completed, never interleaved.
+After a core reset llr_data is unknown until the first beat is offered, and
+llr_slot and llr_last are 0. llr_data carries meaning only while llr_valid is
+high.
+
+With the decoder always ready and no beat of another slot contending for the
+bank groups, the beats of one codeword leave in 256 consecutive core_clk
+cycles (LANES = 64). Under any ingress traffic they leave within 1,024 core_clk
+cycles, because a waiting column read takes its bank group after at most four
+cycles plus the second cycle of a read-modify-write already issued. Codewords
+leave in the order in which they completed, never interleaved.
 
 APB
 ---
@@ -182,26 +199,30 @@ Address      Name        Type   Fields
 ===========  ==========  =====  ================================================================
 
 Writes to read-only registers and reads of ARM and ABORT complete without an
-error and change nothing (reads return 0). An access to any other address
-ends with apb_pslverr and changes nothing. Unused bits read as 0. All
-registers but IRQ_ENABLE, the table staging register and the tables
-themselves live in the core domain.
+error and change nothing (reads return 0). They are core accesses, so while the
+core is in reset they end with apb_pslverr like every other core access. An
+access to any other address ends with apb_pslverr and changes nothing. Unused
+bits read as 0. All registers but IRQ_ENABLE, the table staging register and
+the tables themselves live in the core domain.
 
 ARM ends with apb_pslverr, sets ERROR.arm_refused and changes nothing if the
 read count is 0 or the slot is not idle. ABORT ends with apb_pslverr, sets
 ERROR.abort_refused and changes nothing if the slot is not filling.
 
-A table is one 64-bit word of the table memory. A TABLE_LO write goes only
-into a staging register in the APB domain and completes at once. A TABLE_HI
-write writes the staging register and its own data together into table t in
-one memory write, whatever table the staging register was loaded for. The
-mapper therefore sees a table either wholly old or wholly new. A read of
-TABLE_LO or TABLE_HI reads table t from memory and returns the half it names.
-The staging register cannot be read.
+A table is one 64-bit word of the table memory. A TABLE_LO write goes only into
+a staging register in the APB domain and completes at once. It never reaches
+the core, so it completes without apb_pslverr even while the core is in reset.
+A TABLE_HI write writes the staging register and its own data together into
+table t in one memory write, whatever table the staging register was loaded
+for. The mapper therefore sees a table either wholly old or wholly new. A read
+of TABLE_LO or TABLE_HI reads table t from memory and returns the half it
+names. The staging register cannot be read.
 
 ERROR_TAG holds the tag of the first beat dropped since ERROR.drop was last
 cleared, and is loaded again by the first drop after the clear. A write of 1
-to ERROR.drop in the same core cycle as a new drop leaves ERROR.drop set.
+to ERROR.drop in the same core cycle as a new drop leaves ERROR.drop set. That
+clear is lost as a whole: ERROR_TAG keeps the tag it held and is not loaded with
+the new drop's tag, while DROP_COUNT counts the drop.
 DONE bits behave alike: a done event wins over a clear in the same cycle.
 
 apb_irq is high while ``(DONE & IRQ_ENABLE[3:0]) != 0`` or while ERROR is not
@@ -224,7 +245,7 @@ Arm or abort against a beat of the same slot       The arm or abort takes effect
 APB table access against the mapper's fetch        The mapper's fetch goes first. The APB access waits and then
                                                    completes whole, before or after the fetch, never between halves.
 TABLE_HI write against a slot being started        The slot maps with the table as it stood at its fetch.
-DONE or ERROR clear against a new event            The event wins and the bit stays set.
+DONE or ERROR clear against a new event            The event wins and the bit stays set. ERROR_TAG keeps its tag.
 Several complete slots                             Mapped in completion order.
 =================================================  ================================================================
 
@@ -261,7 +282,10 @@ After the later of ch_rst_n and core_rst_n rises, in_ready rises within 16
 ch_clk cycles if the FIFO has room. After core_rst_n rises, APB accesses to
 core registers may still end with apb_pslverr for up to 8 pclk cycles, and
 are then served. After pclk_rst_n rises, a transfer may start on the first
-pclk edge. The tables survive every reset.
+pclk edge. apb_irq is not forced low at once: it falls on the fourth rising
+pclk edge after pclk_rst_n falls (three edges of the reset synchronizer and its
+own register), or on the fifth if the fall comes too close to an edge to be
+sampled there. The tables survive every reset.
 
 Test
 ----
@@ -270,9 +294,15 @@ test_mode is static: 0 in mission mode and 1 in scan shift and capture. In
 mission mode scan_en is ignored.
 
 Every register is on a scan chain, and each chain is clocked by one domain in
-capture. Chain 15 holds the OCC control bits on scan_clk and stands in the
-RTL: it shifts from scan_in[15] through the bits below to scan_out[15] on each
-rising scan_clk edge while test_mode and scan_en are both 1.
+capture, with two exceptions. The three transfer-output registers (in_ready,
+llr_valid and apb_pready) need an asynchronous clear, and no ASAP7 scan flop
+has one. They are clocked in shift and capture like the rest of their domain,
+take their functional input and are seen only at their pins. The OCCs' own
+flops run on the PLL clocks ahead of the OCC switch and make the capture
+pulses, so they are not scanned either. Chain 15 holds the OCC control bits on
+scan_clk and stands in the RTL: it shifts from scan_in[15] through the bits
+below to scan_out[15] on each rising scan_clk edge while test_mode and scan_en
+are both 1.
 
 =========  =========  ================================================
 Position   OCC        Control bit
@@ -287,6 +317,16 @@ Position 0 is next to scan_in[15], so the bit shifted in last lands there.
 The other chains are stitched after placement: chains 0 to 11 on core_clk,
 12 and 13 on ch_clk and 14 on pclk. In the RTL their scan_out bits are 0.
 
+test_mode changes only while scan_clk is low and the PLL clocks run. After it
+rises, the PLL leg of each OCC closes after the third or fourth PLL edge, so
+the first scan_clk edge comes at least four PLL cycles later. When it falls,
+the scan leg is cut at once and the PLL leg opens without waiting for a clock.
+Every register then holds scan data, so all three resets are applied for their
+minimum length before mission use. The OCC pulse counters are armed only while
+the synchronized scan_en is high, so a capture gives pulses only after scan_en
+has been high in test mode for at least three PLL cycles, which a load shift
+always does.
+
 The capture sequence for the tester:
 
 #. Hold test_mode at 1 and scan_en at 1, and shift all chains on scan_clk.
@@ -297,5 +337,6 @@ The capture sequence for the tester:
 #. For the pclk domain, give one scan_clk pulse.
 #. Raise scan_en with scan_clk low, and shift out.
 
-In shift every register is clocked by scan_clk. No pulse on an OCC output is
-narrower than half a period of the clock it comes from.
+In shift every register behind the OCCs and the pclk test mux is clocked by
+scan_clk. No pulse on an OCC output is narrower than half a period of the clock
+it comes from.

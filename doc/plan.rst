@@ -11,9 +11,12 @@ two of these blocks, one for each eight-channel backend.
 
 The block is implemented flat in ASAP7 with core_clk at 1.125 GHz. It contains
 nine SRAMs (eight 256x128 accumulator banks and one 256x64 table memory) and
-about 48,000 standard cells, which is an estimate until the first synthesis.
-What is seen at the ports and registers is specified in *Summer-LLR interface*
-(the interface specification below), and this plan does not repeat its tables.
+about 36,000 standard cells. The first estimate was 48,000 cells, and the first
+synthesis of the full RTL came to 36,343. LANES was already at 64, its largest
+accepted value, so the planned size was corrected to the netlist and no logic
+was added to reach the estimate (section Size). What is seen at the ports and
+registers is specified in *Summer-LLR interface* (the interface specification
+below), and this plan does not repeat its tables.
 
 Data flow
 ---------
@@ -23,9 +26,9 @@ core_clk through an 8-entry flop FIFO. In the core it is checked against the
 state of its slot, turned into a bank group and word address, and handed to the
 bank scheduler, which issues it to the four banks of its group. Each bank lane
 adds the sense bits of the beat into the counts it reads back. The slot tracker
-sees each beat at the check. When a slot is complete, the mapper reads it back
-one column at a time, looks each count up in the table of the slot and sends
-64 LLRs a cycle to the decoder.
+keeps the counts that the check reads. When a slot is complete, the mapper
+reads it back one column at a time, looks each count up in the table of the
+slot and sends 64 LLRs a cycle to the decoder.
 
 .. list-table::
    :header-rows: 1
@@ -37,31 +40,37 @@ one column at a time, looks each count up in the table of the slot and sends
    * - ingress_fifo
      - ch_clk, core_clk
      - Input register, 8-entry FIFO with storage written on ch_clk, Gray
-       pointers through two-flop synchronizers, in_ready register
+       pointers through two-flop synchronizers, in_ready register, and the
+       reset synchronizers that carry each reset to the other side
    * - aligner
      - core_clk
-     - Tag check, arrival count look-up and update, bank group and address,
-       split of the 128 sense bits into the two legs' halves
+     - Lookup stage (column arrival count and rank beat count, with a bypass
+       of the two beats ahead), check stage (tag against the live slot state,
+       drop cause), update register for the tracker
    * - bank_scheduler
      - core_clk
-     - Two-beat issue window, group reservation table, arbitration between
-       updates and mapper column reads
+     - Two-beat issue window, group reservations, arbitration between updates
+       and mapper column reads, issue register, write retirement
    * - slot_tracker
      - core_clk
      - Slot states, arrival counts, rank beat counts, pending writes,
-       completion queue, abort
+       completion queue, abort, DONE and the error record
    * - bank_lane (x8)
      - core_clk
      - Command register, 32 saturating 4-bit increments, one
        fakeram_256x128 behind its wrapper, lane clock gate
    * - mapper_ctrl
      - core_clk
-     - Complete-slot queue, table fetch, column read sequence, output
-       credits, llr_slot and llr_last
+     - Slot sequence, table fetch, column read requests, output credits, and
+       a 3-bit copy of the output path for llr_valid, llr_slot and llr_last
    * - mapper_half (x2)
      - core_clk
-     - Gather register, table register copies, LANES/2 lanes of 16:1 select,
-       output FIFO, skid register, output register
+     - Gather register, table register copies, LANES/2 lanes of 16:1
+       select, and its own output path
+   * - llr_output (x3)
+     - core_clk
+     - Output FIFO, skid register and output register of one part of the LLR
+       bus (one in each mapper half, one in mapper_ctrl)
    * - llr_table
      - core_clk
      - The fakeram_256x64 table memory behind its wrapper, shared by the
@@ -159,70 +168,81 @@ every timing and power figure that rests on them is an estimate.
 Update pipeline
 ---------------
 
-A beat takes five core cycles from the FIFO pop to its bank write when nothing
-contends for its group. The table counts rising core_clk edges from the edge
-that pops the beat.
+A read-modify-write lands in its bank six core cycles after the FIFO pop when
+nothing contends for its group, and a first read one cycle earlier. The table
+counts core cycles from the cycle P in which the beat leaves the FIFO. Before
+that, the beat was taken at the pins on a ch_clk edge, written into the FIFO
+storage on the next one, and seen by the core once its write pointer had passed
+the two synchronizer flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 60 32
+   :widths: 10 90
 
-   * - Edge
-     - Work in the cycle before the edge
-     - Register loaded
-   * - 0
-     - FIFO read
-     - Aligner input register
-   * - 1
-     - Tag check, arrival count read and update, group and address, split
-       into the legs' halves
-     - Issue window entry
-   * - 2
-     - Scheduler picks a beat against the group reservations
-     - Issue register in the center
-   * - 3
-     - Command crosses to the leg
-     - Command registers of the four lanes of the group
-   * - 4
-     - SRAM read (a first read writes here, and is done)
-     - Read-data register in the macro
-   * - 5
-     - Increment of 32 counts, SRAM write of the same word
-     - Bank word
+   * - Cycle
+     - Work
+   * - P
+     - The FIFO head is read from the storage into the lookup register
+   * - P+1
+     - Lookup of the column's arrival count (512:1) and the rank's beat
+       count, with the bypass described below
+   * - P+2
+     - Check against the live slot state and read count, causes in priority
+       order. The window loads on every check and keeps only a passed beat.
+       The new counts, or the drop, go to the update register
+   * - P+3
+     - The tracker writes the counts. The scheduler issues the oldest beat
+       whose group is free into the issue register
+   * - P+4
+     - The command reaches the command registers of the group's four lanes
+       in the leg
+   * - P+5
+     - Bank access: a first read writes its sense bits as counts and is done,
+       a read-modify-write reads the word
+   * - P+6
+     - Read-modify-write: the increment of 32 counts from rd_out, and the
+       write of the same word
 
 The requirement is that an update reaches the banks within 8 core cycles of
-leaving the FIFO, so that the mapper can read it. Five cycles leaves three for
+leaving the FIFO, so that the mapper can read it. Six cycles leaves two for
 waiting behind other traffic on the group.
 
 The accumulation loop is one cycle long and has no bypass. The read data leaves
-the macro's output register after edge 4, goes through the 32 saturating
-increments and the first-read select in the lane, and enters the same bank's
-write data at edge 5. The command register of the lane holds the address and
-sense bits from edge 3 to edge 5, so the write lands on the word that was read.
-The next access to the group can use the bank at edge 6 at the earliest and
-reads the result. Two beats to one column, back to back, therefore need no
-forwarding.
+the macro's output register at the start of P+6, goes through the 32 saturating
+increments in the lane, and enters the same bank's write data at the end of
+P+6. The lane keeps the address and sense bits of the read for the write, so
+the write lands on the word that was read. A read-modify-write holds its group
+for the cycle after its issue, so the next operation on the group reaches the
+bank one cycle after the write and reads the result. Two beats to one column,
+back to back, therefore need no forwarding.
 
-The check at edge 1 reads and updates the arrival count of the column in the
-same cycle, so beats are checked strictly in the order they were accepted, and
-the second of two beats to one column always sees the count left by the first.
+The tracker writes a beat's counts at P+3, two cycles after the next beat has
+looked its own up. The lookup therefore takes the newer count from the check
+stage or from the update register when either holds the same column or rank of
+the same slot, and an arm of the slot in the lookup cycle zeroes both counts.
+Beats are thus checked strictly in the order they were accepted, and the second
+of two beats to one column always sees the count left by the first.
 
 Bank scheduler
 --------------
 
 Every bank operation reserves a whole group. A read-modify-write holds its
 group for two consecutive bank cycles, a first read for one and a mapper column
-read for one. The scheduler keeps a small reservation table of the cycles in
-which each group is busy and decides from it alone. Because the command is
-registered in the center and again in each leg, nothing needs to come back from
-the lanes.
+read for one. The scheduler keeps the reservations in its own registers and
+decides from them alone. Because the command is registered in the center and
+again in each leg, nothing needs to come back from the lanes.
 
 The issue window holds two checked beats. Each cycle the scheduler issues at
 most one of them, the older one that can go. A younger beat can pass an older
 one only when they are in different groups, so beats of one column never
-change order. Updates go first, but a waiting mapper column read wins its group
-after it has waited four cycles. A column read and a beat to the other group
-can issue in the same cycle.
+change order. When the window is full, the check stage waits, and the FIFO
+holds the beats behind it.
+
+Updates go first. A mapper column read that has been refused for three cycles
+(MAP_WAIT) takes priority over beats to its group. It is then granted in its
+fourth cycle, or in its fifth if a read-modify-write issued in the third still
+holds the group, so a mapper read waits at most four cycles. A column read and
+a beat to the other group can issue in the same cycle.
 
 The group load at full rate follows from the ingress rate. With three reads a
 codeword, 384 beats arrive at one a ch_clk cycle in 480 ns, which is 540 core
@@ -265,22 +285,27 @@ column arrival counts, rank beat counts and full-column count. The tracker
 holds, for each slot:
 
 - a 4-bit arrival count for each of its 128 columns (2,048 bits for the four
-  slots),
+  slots), which is not reset, since each arm clears it,
 - an 8-bit beat count for each of ranks 0 to 14, which gives RANK_MASK,
 - the number of columns whose arrival count has reached the read count,
-- the number of beats checked and not yet written.
+- the number of beats accepted and not yet written (pending).
 
 A slot is complete when all 128 columns have reached the read count and no
 write of the slot is pending. The pending count is what keeps the mapper from
-reading a column before its last update has been written. Complete slots wait
-in a four-entry queue and are mapped in the order they completed.
+reading a column before its last update has been written. The scheduler counts
+a beat as written three cycles after its issue. Complete slots wait in a
+four-entry queue and are mapped in the order they completed.
 
 An arm with read count 0, or of a slot that is not idle, is refused and changes
 nothing. Without the refusal a slot armed with read count 0 would be complete
 at once and would stream stale counts to the decoder. An abort takes a filling
-slot to idle. Beats of that slot still in the issue window are discarded. Beats
-already issued finish their bank write, which does no harm because each column
-of a re-armed slot starts with a first read that overwrites the word.
+slot to idle, and the check drops every later beat of the slot with cause 2.
+Beats of the slot that had already passed the check still go to the banks and
+finish their writes within about six cycles, without an error record. That does
+no harm: a re-arm takes a whole APB transfer, so it comes later, and each
+column of the re-armed slot starts with a first read that overwrites the word.
+The pending count is kept across the arm for the same reason, so that these
+writes still retire.
 
 Tags carry no codeword identity, so the block cannot tell a late beat of an
 aborted codeword from a beat of the next codeword in the same slot. Old beats
@@ -288,13 +313,17 @@ left in the backend or in the FIFO would be counted into a re-armed slot and
 could even complete it with wrong counts. After an abort, or a ch or core
 reset, firmware must therefore stop the backend traffic for the slot and wait
 for SLOT_STATE.ingress_empty before it re-arms the slot (the interface
-specification, section Slots). The flag is the AND of two parts. The ch_clk
-part, a register synchronized into core_clk, is 1 when the input register is
-empty and the read pointer seen in ch_clk has caught up with the write pointer.
-The core part is 1 when no beat waits between the FIFO and the check. The
-ch_clk part rises only after the core has popped every beat, so the flag never
-reads 1 while an unchecked beat is in the block. It lags by a few cycles of
-each clock, which is why firmware reads it only after the backend has stopped.
+specification, section Slots).
+
+The flag is a core_clk register. It is 1 when the FIFO is empty as the core
+sees it through the synchronized write pointer, the aligner's lookup, check and
+update registers are empty, and no slot has a pending write. It cannot see a
+beat in the ch_clk input register or a write pointer still in its synchronizer.
+A beat taken at the pins is written into the storage one ch_clk cycle later
+(1.25 ns), its pointer reaches the core within three core_clk edges (2.7 ns),
+and the flag register follows one cycle later (0.9 ns), so the flag may miss a
+beat accepted up to about 5 ns before it is sampled. That is why firmware reads
+it only after the backend has stopped.
 
 Mapper
 ------
@@ -303,69 +332,73 @@ The mapper takes the oldest complete slot, fetches its table word from the
 table memory, and loads it into the table registers of both mapper halves. The
 table register is duplicated, one copy for each 8 lanes (four copies in each
 half), so that no table bit drives more than eight 16:1 selects. The next
-slot's table is fetched only after the last beat of the previous slot has
+slot's table is loaded only after the last beat of the previous slot has
 passed the selects, so a codeword never mixes two tables.
 
 The mapper then reads the slot one column at a time, all four banks of the
 group in one cycle. Each half gathers the two words of its leg (256 bits) and
 maps one word a cycle, so a column read gives two output beats and a codeword
-is 128 column reads and 256 beats. Lanes 0 to 31 come from the west leg and
-lanes 32 to 63 from the south leg, so the gather never turns the corner. After
-the last column read of a slot, the slot returns to idle and its DONE bit is
-set, while its last beats may still be in the output path.
+is 128 column reads and 256 beats. The mapper asks for a column read at most
+every other cycle (every fourth at LANES = 32), and only with room for its
+beats. Lanes 0 to 31 come from the west leg and lanes 32 to 63 from the south
+leg, so the gather never turns the corner. The slot returns to idle and its
+DONE bit is set on the second edge after the grant of its last column read,
+while its last beats are still in the output path.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 92
+   :widths: 10 90
 
-   * - Edge
+   * - Cycle
      - Step of one column read at LANES = 64, decoder ready
-   * - 0
-     - Column read issued, two credits taken in each half
-   * - 1
-     - Command in the command registers of the lanes
-   * - 2
-     - Four banks read, words in the macros' read-data registers
-   * - 3
+   * - t
+     - Column read granted for the whole group. It may share the cycle with a
+       beat to the other group
+   * - t+1
+     - Issue register, column strobe to the halves
+   * - t+2
+     - Lane command registers, bank read
+   * - t+3
      - The gather register of each half takes its two words
-   * - 4
-     - First word through the 16:1 selects into the output FIFO
-   * - 5
-     - Second word into the FIFO, first beat in the output register
-   * - 6
-     - First beat taken, registered copy of the transfer
-   * - 7
-     - Second beat taken, first credit back in the issue decision
-   * - 8
-     - Both credits back, the next read that needs them issues
+   * - t+4
+     - Word 0 through the 16:1 selects into the output FIFO
+   * - t+5
+     - Word 1 into the FIFO, beat 0 into the skid register
+   * - t+6
+     - Beat 0 into the output register
+   * - t+7
+     - Beat 0 on the pins and taken at the end of the cycle
+   * - t+9
+     - Beat 0's credit is usable again, through the registered llr_ready
 
-The output of each half feeds its pins through three stages: the output FIFO, a
-one-beat skid register and the output register. The llr_ready pin drives the
-load enable of the output register directly (and the valid bit of the skid
-register). The FIFO is popped from registered state alone, while the skid
-register is empty, so llr_ready never reaches a FIFO pointer. A beat popped in
-a cycle in which the output register does not load waits in the skid register,
-and the output register takes the skid register first. No beat is lost or
-repeated, and the registered copy of llr_ready only returns credits.
+Each part of the bus has its own output path (llr_output): an output FIFO, a
+one-beat skid register and the output register. There are three copies, one
+for the data of each half and one in mapper_ctrl for llr_valid, llr_slot and
+llr_last. They see the same pushes and the same llr_ready, so they move in
+step. The output register loads from the skid register when llr_ready is high
+or it holds no beat, and the skid register refills from the FIFO head whenever
+it empties. Each register that llr_ready affects (output, skid, FIFO read
+pointer and count) takes one of two next values computed from registers alone,
+and llr_ready only chooses between them. Its path is a buffer tree and one
+gate. No beat is lost or repeated, and the registered copy of llr_ready only
+returns credits.
 
-The output register loads when llr_ready is high or llr_valid is low, and
 llr_valid comes from a register that never depends on llr_ready. A decoder
 that waits for llr_valid before it raises llr_ready is therefore served. If the
 output register loaded only on llr_ready, an empty output would never fill for
 such a decoder, and the bus would hang. Once offered, a beat stays unchanged
 until it is taken (the interface specification, section LLR output).
 
-The output FIFO is sized from the credit loop. The credits of a column read
-taken at edge 0 are all back for the issue at edge 8, so the loop is 8 cycles.
-To send one beat a cycle, each half needs credits for the 8 beats issued in
-that loop, so each output FIFO holds at least 8 beats. With 6 credits the
-mapper could issue only 6 beats in every 8 cycles, and a codeword would take
-about 341 cycles instead of 256. We use 8 entries at LANES = 64. In general the
-last credit of a read is back 6 + B cycles after its issue, where B is the
-number of beats a read makes in each half, and the FIFO needs 6 + B entries.
-Credits count FIFO entries only, and a column read is issued only against two
-free entries. The skid and output registers hold beats that have already left
-the FIFO, so the FIFO cannot overflow.
+The output path is sized from the credit loop. A column read granted in cycle t
+takes its credits at the end of t, and with the decoder ready the first of them
+is usable again at t+9. A grant in cycle t+9 therefore finds the beats of the 8
+cycles t+1 to t+8 still outstanding, and needs room for B more, where B is the
+number of beats a read makes in each half (2 at LANES = 64, 4 at 32). The
+mapper starts with 8 + B credits, which count the FIFO, the skid register and
+the output register together, so the FIFO holds 8 + B - 2 entries: 8 at
+LANES = 64 and 10 at 32. With fewer credits the mapper would stall in every
+loop, and a codeword would take more than 256 cycles. Since a column read is
+issued only against B free credits, the FIFO cannot overflow.
 
 Table memory and APB
 --------------------
@@ -393,38 +426,45 @@ Throughput
 ----------
 
 Three figures set the rate of the block. All three are measured by the
-testbench, which prints them as FIGURE lines.
+testbench, which prints them as FIGURE lines. The measured column comes from
+``make bench`` at commit 6eb1b34, where every run passes in both simulators.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 22 16
+   :widths: 18 36 18 14 14
 
    * - Figure
      - Derivation
      - Run
      - Limit
+     - Measured
    * - Peak update rate
      - Conflict-free read-modify-write beats alternate between groups, so
        one issues every cycle, about 1,000 core cycles per 1,000 beats
      - peak, peak_cycles_per_kbeat
      - at most 1,200
+     - 1,000
    * - Mapping
      - 128 column reads alternate between groups, two beats each, one beat a
-       cycle with 8 credits
+       cycle with 8 + 2 credits
      - mapping, map_cycles
      - at most 256
+     - 256
    * - Sustained ingress
      - 800 MHz over 1.125 GHz is 0.711 beats a core cycle, below the
        0.833 of one beat per 1.2 cycles, and a group is busy 384 of 540
        cycles
      - workload, ingress_stall_cycles and ingress_permille
      - 0, and at least 1,000
+     - 0 and 1,000
 
 The workload run sends three dies, each filling its own slot with ranks 0, 1
 and 2 in column order, interleaved in bursts of four beats at a beat every
 ch_clk cycle. Firmware re-arms each slot when its done bit is set, and the
-decoder is always ready. A codeword is then mapped in 256 of the 540 cycles in
-which the next one arrives.
+decoder is always ready. With no other traffic a codeword is mapped in 256
+cycles. Under full-rate updates the mapper waits behind them for up to four
+cycles a column read, so a codeword can take longer than 256 cycles, which
+still fits in the 540 cycles in which the next one arrives.
 
 Clocks and modes
 ----------------
@@ -444,7 +484,7 @@ uncertainty is 3% of each period and hold uncertainty is 8 ps.
      - core_clk, through OCC A
      - 888.889 ps
      - 26.7 ps
-     - Aligner to mapper, banks, table memory
+     - Aligner to mapper, banks, table memory, FIFO read side
    * - ch_clk
      - ch_clk, through OCC B
      - 1.25 ns
@@ -462,8 +502,12 @@ uncertainty is 3% of each period and hold uncertainty is 8 ps.
      - Every flop in shift, the pclk domain in capture, chain 15 always
 
 core_clk, ch_clk and pclk are asynchronous to each other. Every signal between
-them crosses through sync_cell synchronizers or the Gray pointers of the FIFO,
-and the SDC declares the clock groups asynchronous.
+them crosses through sync_cell synchronizers, the Gray pointers of the FIFO, or
+words that a handshake holds still while they are sampled. The SDC declares no
+clock groups. Each crossing is bounded to one period of the faster clock with a
+maximum delay that ignores clock latency, and hold is not checked between
+asynchronous clocks. Every exception and its reason are listed in *Summer-LLR
+integration notes*, section Constraints.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +518,7 @@ and the SDC declares the clock groups asynchronous.
      - Clocks at the flops
    * - func
      - 0
-     - ignored
+     - 0, held low by the top level
      - core_clk, ch_clk, pclk
    * - shift
      - 1
@@ -489,41 +533,67 @@ and the SDC declares the clock groups asynchronous.
 test_mode is static and is set by case analysis in the SDC of each mode. It
 selects the OCCs' test path and scan_clk at the pclk test mux, bypasses the
 reset synchronizers, and holds off the asynchronous clear of the three forced
-port registers. scan_en selects shift at the flops, opens the lane clock gates
-and the OCCs' scan_clk leg, and starts the OCC pulse counters when it falls.
-The scan enable that reaches the flops is scan_en AND test_mode, so scan_en is
-ignored in mission mode. The lane gates take scan_en as their test enable. The
-lane registers keep their own load enables, so a gate held open changes nothing
-but power.
+port registers. The scan flops shift on scan_en AND test_mode, one AND gate
+that the flow adds in front of the scan enable tree, so scan_en is ignored in
+mission mode. scan_en itself is the test enable of the lane clock gates, opens
+the OCCs' scan_clk leg (only while test_mode is high) and arms the OCC pulse
+counters, which start when it falls. The lane registers keep their own load
+enables, so a lane gate held open in mission mode changes nothing but power.
 
-Each OCC is a glitch-free switch between its PLL clock and a test path. The
-switch is selected by test_mode alone and is cleared asynchronously onto the
-PLL clock while test_mode is low, so mission mode never waits for scan_clk
-edges. In test mode the scan_clk leg passes through an ICG enabled by scan_en,
-and the PLL leg through an ICG whose enable comes from a pulse counter
-synchronized to the PLL clock. After scan_en falls, the counter lets one or two
-PLL pulses through, as the control bits of the OCC say, and then closes the
-gate. The tester holds scan_clk low around each scan_en edge, so neither gate
-can clip a pulse. The tester sequence is in the interface specification,
-section Test. OCC A sits at the core_clk pin and OCC B at the ch_clk pin.
+Each OCC is a glitch-free switch between its PLL clock and a test path. Its
+output is one kit AO21 cell: the scan leg AND test_mode, OR the PLL leg. The
+scan leg is an ICG on scan_clk enabled by scan_en AND test_mode. The PLL leg is
+an ICG on the PLL clock enabled by the inverse of pulse_off, a hold_low_reg
+that test_mode clears. While test_mode is low, the PLL leg is therefore held
+open at once, without waiting for any clock, and AND-ing the scan leg with
+test_mode keeps a scan_clk stopped high from holding the output. test_mode
+reaches the PLL domain through two hold_low_reg stages and scan_en through a
+sync_cell. In test mode a small counter (capture_done, second_pending) opens
+the PLL gate after the synchronized scan_en falls, for one or two PLL pulses as
+the control bits of the OCC say, and then closes it. The first pulse comes on
+the fourth or fifth PLL edge after scan_en falls: two synchronizer edges, one
+for pulse_off and one for the ICG's latch. The tester holds scan_clk low around
+each scan_en edge, so neither gate can clip a pulse. The tester sequence is in
+the interface specification, section Test. OCC A sits next to the core_clk pin
+on the south edge. OCC B is placed beside it, and the ch_clk pin is at the
+south end of the west edge.
 
 The pclk test mux (u_pclk_mux) gives scan_clk to the pclk domain while
-test_mode is high, so that domain shifts and captures on scan_clk.
+test_mode is high, so that domain shifts and captures on scan_clk. It is a
+static select made of kit cells (an inverter and an AO22), so test_mode must
+only change while the clocks are quiet (the interface specification, section
+Test).
 
-The OCC simulation runs each OCC from shift to capture and back to shift with
-one and two pulses, and with a pclk-domain capture pulse. It must show exactly
-the programmed pulses at the PLL period and no pulse narrower than half a
-period.
+The OCC simulation (``make occ-sim``) runs each OCC from shift to capture and
+back to shift with one and two pulses, and with a pclk-domain capture pulse.
+It must show exactly the programmed pulses at the PLL period and no pulse
+narrower than half a period. At commit 262e8fc it passes with five captures,
+and its narrowest phases are 444.4 ps on core_clk and 625.0 ps on ch_clk.
+
+The clock trees are built by the tree builder from each OCC's output and from
+the pclk mux, with SLVT BUFx12 at the root and trunk, LVT leaf buffers, clock
+wires priced on M5 and a non-default rule on the root net. The OCCs' PLL gates
+are SLVT ICGx2 cells. Each SRAM clock pin hangs on a BUFx12 of its own, driven
+from the net that feeds its nearest register leaf buffer, so that the 25 fF
+pin does not slow that leaf's edges. The scripted spine on M6 and M7 that the
+first plan had was tried outside the flow and dropped (run spine-trial). One
+driver over about 300 um of trunk gave 462 ps of insertion and 296 ps of skew,
+while the stock tree meets both budgets (run clock-tree).
 
 Resets
 ------
 
 Each domain has its own active-low reset port. Internal logic uses a copy of
-the reset that is synchronized in both assertion and release by a three-flop
-reset_sync, and each register behind it has a synchronous reset (ASAP7 has no
-scan flop with an asynchronous reset). Only in_ready, llr_valid and apb_pready
-are forced low asynchronously, by hold_low_reg, so that no transfer completes
-on the edge after a reset falls.
+the reset that reset_sync synchronizes in both assertion and release. It passes
+the raw reset through two synchronizer flops and an output flop, none with an
+asynchronous clear, so the domain enters and leaves reset on the third edge
+after the port moves. In test mode a kit AO22 with an inverter passes the raw
+reset instead. It is built from kit cells so that synthesis cannot add a term
+through which the raw reset would reach the domain in mission mode. Each
+register behind it has a synchronous reset (ASAP7 has no scan flop with an
+asynchronous reset). Only in_ready, llr_valid and apb_pready are forced low
+asynchronously, by hold_low_reg, so that no transfer completes on the edge
+after a reset falls. Their clear is the raw reset OR test_mode.
 
 An asynchronous assertion inside the domain would reach different flops on
 different edges. A table write in flight could then see its address register
@@ -540,28 +610,36 @@ The tables survive all resets for this reason.
      - Registers reset
      - Seen elsewhere
    * - core_rst_n
-     - The whole core domain, the read side of the FIFO, the core side of the
-       bridge, and the FIFO write side through a copy synchronized into ch_clk
-     - in_ready and llr_valid forced low at once. The pclk side holds a copy
-       synchronized into pclk and ends core accesses with apb_pslverr
+     - The whole core domain, both sides of the FIFO (the write side through
+       a copy synchronized into ch_clk, u_ingress.u_core_rst_to_ch) and the
+       core side of the bridge
+     - in_ready and llr_valid forced low at once. The pclk side sees the
+       core's synchronized reset through a sync_cell and ends core accesses
+       with apb_pslverr
    * - ch_rst_n
-     - Input register and the FIFO write side, and the FIFO read side
-       through a copy synchronized into core_clk
+     - Input register, both sides of the FIFO (the read side through a copy
+       synchronized into core_clk, u_ingress.u_ch_rst_to_core)
      - in_ready forced low at once
    * - pclk_rst_n
      - The pclk domain, and the core side of the bridge through a copy
-       synchronized into core_clk
-     - apb_pready forced low at once
+       synchronized into core_clk (u_apb_bridge.u_pclk_rst_copy)
+     - apb_pready forced low at once. apb_irq falls on the fourth pclk edge,
+       when its register sees the synchronized reset
 
 What each reset alone does at the ports is given in the interface
 specification, section Resets. Inside, a core reset drops all beats in the
-FIFO and the pipeline and returns all slots to idle, while the bank contents
-stay as they were (all slots are idle, and the first read of each column will
-overwrite them). A ch reset drops the FIFO, and slots that lose beats stay
+FIFO and the pipeline and returns all slots to idle, while the bank contents,
+the tables and the column arrival counts stay as they were (all slots are idle,
+each arm clears the counts, and the first read of each column will overwrite
+the bank word). The lane clock gates are open during a core reset, so the lane
+registers see it. A ch reset drops the FIFO, and slots that lose beats stay
 filling until firmware aborts them. A pclk reset abandons a bridge transfer.
-in_ready stays low after a reset until the reset-done flag of the core side has
-crossed into ch_clk, and each side of the FIFO is reset from both reset ports,
-so neither side waits for the other to leave reset.
+
+Each side of the FIFO is reset from both reset ports, so neither side waits for
+the other to leave reset. in_ready stays low until the reset-done flag of the
+core side has crossed into ch_clk. After the later release, that takes three
+edges of the reset synchronizer, one for the flag, two synchronizer edges in
+ch_clk and the in_ready register, about 7 ch_clk cycles in all.
 
 Each reset must be held low for at least 40 ns. A reset has to be captured by
 the slowest clock it reaches through a synchronizer, which takes up to three
@@ -598,7 +676,15 @@ Test
 ----
 
 The block has full scan. Every chain stays inside one domain, so that it is
-clocked by the capture pulses of that domain.
+clocked by the capture pulses of that domain. Synthesis maps flops to plain DFF
+cells, and the flow swaps each to the SDFH scan flop of its drive and threshold
+after the floorplan, with SE on scan_en itself. Chains 0 to 14 are stitched
+after the first global placement, along a serpentine over 10.8 um bands in each
+domain, so that neighbours on a chain are neighbours on the die. No chain ends
+on a synchronizer's first stage. The end of each chain reaches its scan_out pin
+through an AND2 with test_mode, as chain 15 does in the RTL, so the scan
+outputs stay at 0 in mission mode. The lengths below come from the stitching
+stage of ``make place`` at commit 262e8fc.
 
 .. list-table::
    :header-rows: 1
@@ -606,37 +692,84 @@ clocked by the capture pulses of that domain.
    * - Chains
      - Clock in capture
      - Contents
-     - Flops each (estimate)
+     - Flops each
    * - 0 to 11
      - core_clk
      - Core domain
-     - about 650
+     - 677 or 678
    * - 12 and 13
      - ch_clk
      - Input register, FIFO storage and write side
-     - about 680
+     - 665 and 666
    * - 14
      - scan_clk (pclk domain)
      - APB slave and pclk-domain registers
-     - about 200
+     - 246
    * - 15
      - scan_clk
      - The four OCC control bits (occ_ctrl)
      - 4
 
 Chain 15 stands in the RTL, with its bit order given in the interface
-specification, section Test. Chains 0 to 14 are stitched by the flow after the
-first global placement, in order of location, and their scan_out bits are tied
-low in the RTL. Synthesis maps flops to plain DFF cells, and they are swapped
-to SDFH scan flops after the floorplan. Every bank lane has its own clock gate
-with scan_en as its test enable. The reset synchronizers are bypassed in test
-mode, so the tester drives the domains' resets directly.
+specification, section Test. Its four flops shift while test_mode and scan_en
+are both high. Every bank lane has its own clock gate with scan_en as its test
+enable. The reset synchronizers are bypassed in test mode, so the tester
+drives the domains' resets directly.
 
-The kit has no scan flop with an asynchronous clear, so each of the three
-hold_low_reg flops takes a scan mux on its data input to join its chain. Its
-clear is held off in test mode. The OCCs' pulse counters and the flops that
-synchronize scan_en to the PLL clocks make the capture pulses, and they are
-left off the chains.
+Seventeen flops stay off the chains and get no scan mux. The three port
+registers of hold_low_reg (in_ready, llr_valid and apb_pready) and the three
+hold_low_reg flops of each OCC are the kit's DFFASRHQN, and no ASAP7 scan flop
+has an asynchronous clear. The port registers are clocked like their domain in
+shift and capture, take their functional input and are seen only at their
+pins. The OCCs' other four flops each (the scan_en synchronizer, capture_done
+and second_pending) run on the raw PLL clock ahead of the switch and make the
+capture pulses. The scan shift simulation (``make scan-sim``, commit d47da01)
+flushes all 16 chains, 9,707 flops, and passes.
+
+Size
+----
+
+The first synthesis of the full RTL (run first-synthesis, ``make synth`` at
+commit a9140fc) gives 36,343 cells, 9,723 of them registers, and 17,237 um2
+with the macros. The plan's estimate had been about 48,000 cells: some 9,300
+flops, close to what was built, and 38,700 other cells, where the netlist has
+about 26,600. LANES is already at 64, the largest value accepted, so the
+planned size is corrected to about 36,000 cells plus the nine SRAMs, and
+nothing was added to reach the estimate. The RTL of commit 6eb1b34, unchanged
+since, synthesizes to 35,759 cells with 9,724 registers (``make synth``).
+
+A synthesis of the same RTL with its hierarchy kept, made outside the flow for
+this count only, gives the cells by module (35,658 in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+   * - mapper_half (x2) with their output paths
+     - about 12,750
+   * - slot_tracker
+     - 9,152
+   * - bank_lane (x8)
+     - about 4,790
+   * - ingress_fifo
+     - 4,484
+   * - bank_scheduler
+     - 1,217
+   * - aligner
+     - 1,157
+   * - core_regs
+     - 461
+   * - mapper_ctrl
+     - about 360
+   * - APB slave and bridge, OCCs, synchronizers, table wrapper
+     - about 1,290
+
+The slot tracker is large because of its 2,048 bits of arrival counts and
+their 512:1 lookup, and the mapper halves because of their 16:1 selects, table
+copies and output FIFOs. Placement adds taps and buffers, so the placed design
+has 38,397 cells besides taps and endcaps (run first-placement), and the
+routed design after hold repair and port buffers 42,348 (run port-buffers).
 
 Floorplan
 ---------
@@ -645,8 +778,10 @@ The die outline is an L, the bounding square minus its northeast quarter, where
 the decoder's input buffer sits. The die area itself is rectilinear, so the
 hand-off LEF shows the notch and the LLR pins lie on the notch's inner edges.
 
-The outline is derived from a utilization of 52%, counted over macros and
-standard cells together:
+The outline is derived from the first synthesis at a utilization of 52%,
+counted over macros and standard cells together. Each flop is counted at the
+area of the scan flop that replaces it after the floorplan. The figures are
+those that the floorplan stage prints (``make floorplan``, commit 262e8fc).
 
 .. list-table::
    :header-rows: 1
@@ -658,26 +793,22 @@ standard cells together:
      - 8 x 16.72 x 84 um
      - 11,236
    * - Table memory
-     - 16.72 x 42 um (the kit's fakeram_256x64 LEF)
+     - 16.72 x 42 um
      - 702
-   * - Standard cells (estimate)
-     - about 9,300 scan flops at 0.36 um2 and 38,700 other cells at about
-       0.09 um2
-     - 6,800
+   * - Standard cells
+     - The synthesized netlist, flops at the area of their SDFH twins
+     - 6,266
    * - Core area needed
-     - 18,738 / 0.52
-     - 36,035
+     - 18,204 / 0.52
+     - 35,008
 
-The L's core is three quarters of a square of about 219 um. With a 2.16 um
-margin on all sides and the side rounded up to four rows so that the notch
-corner lands on the row and site grid, the bounding square of the die is about
-225.7 um and each quarter about 113 um. The flop figure counts the arrival
-counts (2,048), the two output FIFOs (about 2,100), the ingress FIFO and input
-register (about 1,300), the gather registers and table copies (about 1,000) and
-the pipeline and lanes. The standard-cell area is an estimate until the first
-synthesis. The cell count and area of the first synthesis, with the run that
-made them, will replace it here, and the floorplan script sets the outline from
-that netlist.
+With die side D and a core margin m of 2.16 um, the core of the L is
+(D - 2m)^2 - (D/2)^2. That asks for D = 221.5 um, and the side is rounded to
+four rows (1.08 um) so that the notch corner lands on the row and site grid.
+The bounding square is therefore 221.40 um (205 x 1.08 um), each quarter
+110.7 um, and the L core 34,869 um2, which puts utilization at 52.2% at the
+floorplan. With taps and endcaps, placement reports 53.3% (run
+first-placement).
 
 .. list-table::
    :header-rows: 1
@@ -686,162 +817,234 @@ that netlist.
    * - Region
      - Contents
    * - Northwest quarter (west leg)
-     - Banks 0, 2, 4 and 6. The west mapper half in the band north of the
-       banks, and its LLR registers along the notch's west edge
+     - Banks 0, 2, 4 and 6 against the north edge. The west mapper half in
+       the band between the banks and the corner quarter and in the column
+       between the banks and the notch, with its output registers along the
+       notch's west edge
    * - Southeast quarter (south leg)
-     - Banks 1, 3, 5 and 7. The south mapper half and its LLR registers in
-       the band along the notch's south edge
+     - Banks 1, 3, 5 and 7 against the south edge. The south mapper half in
+       the 21 um strip between the banks and the notch's south edge
    * - Southwest quarter (corner)
-     - Input register and ingress FIFO on the west edge. Aligner, scheduler,
-       slot tracker and mapper control in the middle. Table memory at the
-       inner corner. APB, OCCs and the pclk test mux near the south edge
+     - Input register and ingress FIFO next to the ingress pins on the west
+       edge. Aligner, scheduler, slot tracker and mapper control in the
+       middle. Table memory near the inner corner. APB slave, bridge, OCCs
+       and the pclk test mux near the south edge
 
-The macros' pins all lie on one long edge (west in R0), with the read data on
-the lower 37 um, write data above it, and address, control and clock at the
-top. The four banks of each leg stand upright in two mirrored pairs, with pins
-facing a 12.96 um channel that holds the two lanes of the pair. The banks take
-R180 (pins east) and MX (pins west), so their clock pins are at the south end,
-facing the clock root, and their read data at the north end. A pair with its
-channel is 46.4 um wide, and two pairs with a 4.32 um gap and halos take about
-99 um of the leg's 108.5 um core width, which leaves about 9 um along the notch
-edge for the west leg's LLR registers. The 84 um banks leave a band of about
-24 um for each mapper half. The south leg's banks sit on the south core edge, with
-the read data next to the band under the notch. The west leg's banks sit at the
-south of their quarter, next to the corner, with the read data next to the band
-at the north edge. Each channel has room for hold buffers (about five for each
-input). Only the update half-beats (64 sense bits, address and control for each
-leg) and the mapper commands turn the corner. The table memory faces the inner
-corner, where it is equally far from both mapper halves.
+The kit's macros have all their pins on the west edge in R0, with the read data
+on the lower part, write data above it, and address, control and clock at the
+top. Each leg stands as two pairs, R180 (pins east) then MX (pins west), so
+both pin edges of a pair face a 10.8 um channel that holds the logic of its two
+lanes and their hold buffers. Both orientations put the clock pin at the south
+end, towards the core_clk pin, and the read data at the north end. Pairs are
+2.16 um apart, and each macro has a 1.08 um halo. The channels carry no density
+limit, because a cap on them pushed the lane logic away from the pins and cost
+the bank loops their slack. The macros are placed by query from the L's
+corners and stepped onto the row and M4 track grids. The lower left corners
+below come from the macro stage of ``make floorplan`` at commit 262e8fc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 36 24
 
-   * - Interface
-     - Edge
-     - Ports
-     - Pins and pitch
-   * - Ingress
-     - West, corner quarter
-     - in_*, ch_clk, ch_rst_n
-     - 149 over about 108 um, 0.7 um
-   * - LLR data, west lanes
-     - Notch, west edge
-     - llr_data lanes 0 to LANES/2-1
-     - 128 at LANES = 64, over about 110 um, 0.85 um
-   * - LLR data, south lanes
-     - Notch, south edge
-     - llr_data lanes LANES/2 to LANES-1
-     - 128 at LANES = 64, over about 110 um, 0.85 um
-   * - LLR control
-     - Notch, inner corner
-     - llr_valid, llr_ready, llr_slot, llr_last
-     - 5
-   * - APB, test, clocks and resets
-     - South
-     - apb_*, test_mode, scan_en, scan_in, scan_out, core_clk, pclk,
-       scan_clk, core_rst_n, pclk_rst_n
-     - 121 over about 225 um, 1.8 um
+   * - Macro
+     - Orientation
+     - Lower left (um)
+   * - Bank 0 (gen_lane[0])
+     - R180
+     - 3.24, 135.00
+   * - Bank 2
+     - MX
+     - 30.78, 135.00
+   * - Bank 4
+     - R180
+     - 49.68, 135.00
+   * - Bank 6
+     - MX
+     - 77.22, 135.00
+   * - Bank 1
+     - R180
+     - 127.49, 3.24
+   * - Bank 3
+     - MX
+     - 155.03, 3.24
+   * - Bank 5
+     - R180
+     - 173.93, 3.24
+   * - Bank 7
+     - MX
+     - 201.47, 3.24
+   * - Table memory (u_table)
+     - MX
+     - 83.16, 57.24
 
-The core_clk pin sits on the south edge about a quarter of the width from the
-west corner, with OCC A next to it. The clock spine is scripted on M6 and M7
-with a non-default rule, running north up the west leg and east along the
-south leg, and leaf buffers and the lane gates hang off it. ch_clk enters on
-the west edge next to OCC B and the input register. Every port is registered
-next to its pin with no logic between, and no data path crosses the block
-without a flop. Signals route on M1 to M7.
+A leg's banks span 90.7 um, so the west leg leaves about 17 um between its
+last bank and the notch edge, and the south leg's 84 um banks leave about 21 um
+of core under the notch. Only the update half-beats (64 sense bits, address and
+control for each leg) and the mapper commands turn the corner. The table
+memory sits 8.64 um inside the core's inner corner, about equally far from both
+mapper halves.
 
-The power grid is fed from the straps of the top level at an assumed pitch. The
-static IR drop limit is 3% on each rail, computed with 2.0 mW for each bank and
-0.5 mW for the table memory at full rate.
+Pins are placed by flow/pins.tcl. The LLR pins are placed one by one on the
+notch edges, each ending on the edge, lane 0 of each leg next to the inner
+corner. The other pins are placed by the pin placer inside a region of their
+edge, and it puts them close to their port registers. The positions below are
+those of the routed layout of run port-buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Ports
+     - Edge, layer
+     - Position
+   * - in_*, ch_rst_n
+     - West, M4
+     - y 86 to 107 um, next to the ingress FIFO
+   * - ch_clk
+     - West, M4
+     - y 4.2 um
+   * - llr_data[127:0] (lanes 0 to 31)
+     - Notch west edge (x 110.7 um), M4
+     - y 117.1 to 216.9 um at 0.79 um pitch, bit 0 nearest the corner
+   * - llr_valid, llr_ready
+     - Notch west edge, M4
+     - y 112.7 and 114.7 um
+   * - llr_data[255:128] (lanes 32 to 63)
+     - Notch south edge (y 110.7 um), M5
+     - x 117.1 to 216.9 um at 0.79 um pitch, bit 128 nearest the corner
+   * - llr_slot, llr_last
+     - Notch south edge, M5
+     - x 112.4 to 115.0 um
+   * - apb_*, pclk, pclk_rst_n
+     - South, M5
+     - x 4.2 to 52.3 um
+   * - core_clk
+     - South, M5
+     - x 55.35 um, a quarter of the side
+   * - scan_*, test_mode, core_rst_n
+     - South, M5
+     - x 58.4 to 114.6 um
+   * - VDD, VSS
+     - M7
+     - The M7 straps of the grid
+
+Every port is registered next to its pin with no logic between, apart from the
+port buffer that every signal port gets after the clock tree, and no data path
+crosses the block without a flop. Signals route on M2 to M7, clocks on M4 to
+M7.
+
+The power grid has rails on M1 and M2 along the rows, straps on M5 (0.12 um
+wide at a 5.4 um pitch), M6 (0.288 um at 5.4 um) and M7 (0.544 um at
+10.8 um), and the block's supply pins on M7. The M6 to M7 vias are spread to a
+0.078 um cut pitch, since the stock via arrays break the cut spacing rule. The
+macros' supply pins are M4 bars across their width, reached from the M5
+straps. We assume that the top level's straps cross ours at a 54 um pitch each
+way, five of our M7 pitches, and feed our M7 straps where they cross, and the
+sign-off IR analysis takes its sources at those points. The static IR drop
+limit is 3% on each rail, with 2.0 mW for each bank and 0.5 mW for the table
+memory at full rate. The placement stage's own estimate, with an input activity
+of 0.2 and the grid fed over every M7 strap, is 0.67% on VDD and 0.73% on VSS
+(``make place``, commit 262e8fc). It is not the sign-off figure, which no
+completed sign-off run has given yet.
 
 Budgets
 -------
 
-Port budgets count from the mean clock arrival at the port registers.
+Port budgets count from the mean clock arrival at the port registers. The
+measured column names the run that made each figure. Figures that rest on the
+SRAMs' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 50 26
+   :widths: 20 38 16 26
 
    * - Budget
      - Derivation
      - Figure
+     - Measured
    * - Bank loop
      - 888.9 - 26.7 - 1.1 x 218 - 1.1 x 50 (the SRAM's clock to output and
        setup, each 10% up for the typical-only view)
      - about 565 ps for the increment and wires (estimate)
+     - At least 195 ps of slack at placement (first-placement)
    * - LLR outputs and llr_ready
      - 888.9 - 355 - 26.7
      - 507 ps from the output register's clock, or to its load enable
+     - Worst llr_ready path +116.5 ps at SS (port-buffers)
    * - Ingress
      - 1,250 - 560 - 37.5
      - 652 ps to the input register, or from the in_ready register
+     - Ingress inputs +443 ps (port-buffers)
    * - APB
      - 4,000 - 2,000 - 120
      - 1,880 ps
+     -
    * - Scan ports
      - 10,000 - 5,000 - 300
      - 4,700 ps
+     -
    * - Port register clock arrival
      - 5% of the period from the mean arrival
      - 44 ps at core_clk, 62 ps at ch_clk
+     - At most 19.9 ps (port-buffers, sign-off clocks)
    * - Insertion, func and capture
-     - 60 OCC + 150 spine + 100 leaves and lane gates + 40 spare
+     - 60 OCC + 150 trunk + 100 leaves and lane gates + 40 spare
      - 350 ps
+     - core_clk 312.1 ps, ch_clk 211.6 ps at SS (clock-check)
    * - Skew within core_clk and ch_clk
      -
      - 80 ps
+     - 40.1 ps and 2.8 ps at SS (clock-check)
    * - Update latency
      - Pipeline above, no contention
-     - 5 of 8 cycles
-   * - Output FIFO
-     - Credit loop of 6 + B cycles at one beat a cycle
-     - 8 beats per half (10 at LANES = 32)
+     - 6 of 8 cycles
+     -
+   * - Output path
+     - Credit loop of 9 cycles, 8 + B beats in FIFO, skid and output
+       registers
+     - FIFO 8 deep per half (10 at LANES = 32)
+     - map_cycles 256 (mapping run)
    * - Ingress FIFO
      - Synchronizer round trip at one beat a ch_clk cycle
      - 6 to 7 of 8 entries
+     - ingress_stall_cycles 0 (workload run)
 
-The llr_ready budget of 507 ps must reach the load enables of about 260 flops
-spread along the two 110 um notch edges, so the buffer tree for llr_ready is
-built from the inner corner along both edges. The insertion budget runs from
-the south-edge pin to sinks up to about 270 um away. The spine and OCC may use
-SLVT cells. The clock insertion and skew script measures both at each corner
-in func and capture.
+llr_ready must reach more than 500 flops within its 507 ps: the output and skid
+registers of both halves and the pointers of the three output paths, spread
+along the two notch edges. Its pin sits at the inner corner between the two
+edges, and the repair stages build its buffer tree. The insertion budget runs from the south-edge pin to sinks up to
+about 270 um away, and the tree's root, trunk and the OCCs' PLL gates use SLVT
+cells. The clock check (``make clock-check`` with sign-off's parasitics) measures
+insertion and skew at each corner in func and capture. Setup, hold, port skew,
+slew and capacitance pass sign-off in all three modes at SS, TT and FF on the
+routed layout of run port-buffers, with the worst setup slack +84.7 ps (func
+and capture at SS) and the worst hold slack +9.9 ps (shift at FF).
 
 The ingress FIFO has to cover the round trip of its pointers. A write pointer
 reaches the core in two to three core cycles (1.8 to 2.7 ns), the pop adds one
 (0.9 ns), and the read pointer returns in two to three ch_clk cycles (2.5 to
-3.75 ns). That is 5.2 to 7.3 ns, or four to six ch_clk cycles, and with the
-registered in_ready deciding a cycle ahead the write side sees 6 to 7 entries
-in use at full rate. Eight entries keep in_ready high with one or two to spare.
-That margin is small, and the workload run is what shows that the short waits
-behind column reads do not eat it.
+3.75 ns). That is 5.2 to 7.3 ns, or four to six ch_clk cycles. in_ready is
+registered, so it counts the storage as the stale read pointer shows it, the
+beat in the input register and the one that may be taken in the current cycle,
+and stays high while these add up to 7 or fewer. At full rate the storage seen
+holds 5 or 6 beats, so a core-side stall of more than about 1.5 core cycles
+drops in_ready for a cycle or two. That margin is small, and the workload run
+is what shows that the short waits behind column reads do not eat it.
 
 Other targets of the specification: setup at SS, 0.63 V, 100 C with 5% OCV in
-all three modes, hold at SS and FF, SLVT at most 25% of cells, and 52%
-starting utilization.
+all three modes, hold at SS and FF, SLVT at most 25% of cells (0.4% on the
+routed layout of run port-buffers), and 52% starting utilization.
 
 Sizing with LANES
 -----------------
 
 LANES is the main sizing parameter. We plan 64 and accept 32 to 64, which in
 practice means 32 or 64, because a half maps its 32-cell word in one beat or in
-two. The mapper halves, their output FIFOs and registers, the table copies and
-the LLR pins scale with it, and so does throughput. At LANES = 32 each half
-sends 16 cells of its word a beat, lower half first, so a column read gives
-four beats and a codeword takes 512 beats. The beat order is given in the
-interface specification, section LLR output. With four beats a read the credit
-loop grows to 10 cycles, so the output FIFO holds 10 entries of half the
-width. At three reads
-a codeword, 512 of the 540 cycles are then needed to map a codeword, which
-keeps up only while the decoder is always ready.
-
-Figures still to come
----------------------
-
-Every area, cell and timing figure above is derived or estimated, and none has
-a run behind it yet. The first synthesis will give the cell count and
-standard-cell area, and the first placement the die side, utilization and
-timing. Each will be entered here with the name of its run, replacing the
-estimate it supersedes.
+two. The mapper halves, their output paths, the table copies and the LLR pins
+scale with it, and so does throughput. At LANES = 32 each half sends 16 cells
+of its word a beat, lower half first, so a column read gives four beats and a
+codeword takes 512 beats. The beat order is given in the interface
+specification, section LLR output. The credit loop stays at 9 cycles, and the
+mapper needs room for four beats a grant, so the mapper holds 12 credits and
+each output FIFO 10 entries of half the width. At three reads a codeword, 512
+of the 540 cycles are then needed to map a codeword, which keeps up only while
+the decoder is always ready.
