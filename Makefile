@@ -176,3 +176,8 @@ clock-check: $(BUILD)/reports/clock_check.rpt
 	@cat $<
 
 flow-final: final gds final-picture clock-check
+
+# Whole sign-off: layout to GDS, the sign-off command and the own checks on the final layout
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Sign-off from a clean build: the layout to GDS, the sign-off command, then the
+# project's own checks on the final layout. Every step runs; any miss fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+out=build/signoff/summer_llr
+log_dir=build/signoff-steps
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name, last lines of $log_dir/$name.log:"
+        tail -20 "$log_dir/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# only SIGNOFF PASS signs off
+signoff_verdict() {
+    signoff run signoff/summer_llr.toml -j "$jobs" --out "$out" | tee "$log_dir/verdict.txt"
+    tail -1 "$log_dir/verdict.txt" | grep -q '^SIGNOFF PASS'
+}
+
+step layout make flow-final
+step signoff signoff_verdict
+
+# own checks on the final layout, with the sign-off extraction
+rm -f build/flow/reports/clock_check.rpt
+step clock-check make clock-check CLOCK_CHECK_SPEF="$PWD/$out/parasitics"
+step scan-sim make scan-sim SCAN_NETLIST=build/flow/final.odb
+step occ-sim make occ-sim
+step xcheck make xcheck
+step vt-check make vt-check VT_DESIGN=build/flow/final.def
+step floorplan-check make floorplan-check
+
+echo "signoff: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
