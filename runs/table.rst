@@ -78,3 +78,13 @@ The record of each run is the file of its name in this folder.
      - 779 router markers at pins, sign-off routing 0
      - 42,348
      - 6,888 cells, 11,938 macros
+   * - first-signoff
+     - 262e8fc
+     - whole sign-off run
+     - +84.7
+     - 0
+     - +9.9 (shift FF)
+     - 16 edges, all with free tracks
+     - 0 (sign-off routing and drc)
+     - 42,348
+     - 6,888 cells, 11,938 macros
