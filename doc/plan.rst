@@ -1048,3 +1048,11 @@ mapper needs room for four beats a grant, so the mapper holds 12 credits and
 each output FIFO 10 entries of half the width. At three reads a codeword, 512
 of the 540 cycles are then needed to map a codeword, which keeps up only while
 the decoder is always ready.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6eb1b34. Synthesis at the slow corner (``make
+synth``) gives 35,759 cells and 17,254 um2, of which 11,938 um2 are the nine
+SRAMs and 2,836 um2 the 9,724 registers. From here on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.

@@ -7,47 +7,60 @@ block counts, for each of 65,536 cells in four codeword slots, how many reads
 sensed a 1. Once all reads of a codeword are in, it streams the codeword to the
 LDPC decoder as 64 four-bit LLRs a cycle through a per-die, per-block-group
 table. It is one flat ASAP7 block at 1.125 GHz with eight 256x128 accumulator
-SRAMs and one 256x64 table SRAM, signed off in functional, scan shift and
-at-speed capture modes.
+SRAMs and one 256x64 table SRAM, taken to sign-off in functional, scan shift
+and at-speed capture modes.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed design of commit 274a0ed (`make picture`, drawn at
-0.25 um a pixel): the L outline with the decoder's notch in the northeast,
-the west-leg banks in the northwest quarter, the south-leg banks in the
-southeast quarter and the table SRAM near the inner corner.
+The picture is the placed design of commit 274a0ed (`make picture`, 0.25 um a
+pixel): the L outline with the decoder's notch in the northeast, the west-leg
+banks in the northwest quarter, the south-leg banks in the southeast quarter
+and the table SRAM near the inner corner.
 
 ## Targets and results
 
-| Target | Limit | Measured | Where |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, func, SS | 888.9 ps | WNS +59.6 ps, TNS 0, placed with ideal clocks | `make place`, commit 274a0ed |
-| Size | about 48,000 cells | 36,343 cells at synthesis, 38,397 placed (taps aside), plus 9 SRAMs | same run |
-| SLVT share | 25% of cells or less | 0.8% | `make vt-check`, same run |
-| Starting utilization | 52% | 52.9% placed (cells, taps and macros over the L core) | `make floorplan-check`, same run |
+| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk | func and capture +84.7 ps, shift +343.7 ps, TNS 0 | first-signoff, commit 262e8fc |
+| Hold, all modes, SS and FF | 0 ps | +9.9 ps worst (shift, FF) | first-signoff |
+| core_clk insertion through OCC A | 350 ps | 312 ps at SS, func and capture | clock-check, commit 262e8fc |
+| Skew within core_clk, ch_clk | 80 ps | 40 ps, 3 ps at SS | clock-check |
+| Static IR drop | 3% per rail | 6.73% VDD, 6.71% VSS (open) | first-signoff |
+| SLVT share | 25% of cells | 0.4% routed | port-buffers |
+| Starting utilization | 52% | 52.9% placed | `make floorplan-check`, commit 274a0ed |
+| Size | about 48,000 cells (estimate) | 35,759 cells at synthesis, 42,348 routed, plus 9 SRAMs | RTL freeze, commit 6eb1b34 |
 | Ingress stalls, workload | 0 | 0 | bench run workload |
 | Ingress rate, workload | 1,000 beats per 1,000 ch_clk cycles | 1,000 | bench run workload |
-| Peak issue | 1,200 core cycles per 1,000 beats or less | 1,000 | bench run peak |
-| Codeword map time | 256 core cycles or less | 256 | bench run mapping |
-| OCC pulses | exactly as programmed, none narrower than half a period | 1, 2 and 0 pulses as programmed; narrowest phase 444.4 ps (core), 625.0 ps (ch) | `make occ-sim` |
-| Setup and hold in all modes, skew, insertion, IR drop, DRC, LVS | as the specification gives | not measured yet | needs the routed design |
+| Peak issue | 1,200 core cycles per 1,000 beats | 1,000 | bench run peak |
+| Codeword map time | 256 core cycles | 256 | bench run mapping |
+| OCC pulses | as programmed, none under half a period | exact; narrowest phase 444.4 ps (core), 625.0 ps (ch) | `make occ-sim` |
 
-The bench figures come from commit 6eb1b34 (`make bench`, 22 runs in the
-two simulators).
+The run names refer to the records in `runs/`. The bench figures come from
+`make bench` at commit 90b2e62 (24 runs in two simulators), and the first
+whole sign-off run is recorded in `runs/first-signoff.rst`.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the full RTL, the reference model and the
-self-checking testbench with all eleven runs passing, the OCC simulation, the
-four-state reset check, constraints for the three modes, the L-shaped
-floorplan, macro and pin placement, the power grid, scan swap and stitching,
-and placement with func WNS inside the 44 ps bound.
+The design is not signed off. The last whole sign-off run (commit 262e8fc)
+passed 26 checks and failed three: gatesim on the final netlist in the bench's
+scan run, since fixed in the flow by gating the flops' scan enable with
+test_mode (commit 4290f2f); static IR drop at 6.7% against 3%, which a grid
+taken up to M9 is to fix; and the record check, which needs a recorded run.
+`signoff/pending` lists what a run reports open.
 
-Open: clock trees, routing, GDS and a whole sign-off run; coverage and
-mutants in the sign-off command; see `signoff/pending` for the items that the
-sign-off command reports open and their figures. The design is not signed
-off.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
+table (`doc/design_review.rst`), the integration notes
+(`doc/integration.rst`), the full RTL (frozen at commit 6eb1b34), the reference
+model and the self-checking testbench (12 runs, 100% line and branch coverage,
+29 of 30 mutants caught), the OCC simulation, the four-state reset check, the
+scan shift simulation, the equivalence proof of the placed netlist,
+constraints for the three modes, the L-shaped floorplan, scan, clock trees,
+routing, fill, the ECO stage and the GDS.
+
+Open: IR drop; a whole sign-off run on the current flow; the hand-off LEF,
+Liberty and SPEF views, which no make target builds yet; and the scripted
+M6/M7 clock spine of the plan, which was tried and dropped for the stock tree
+(`runs/spine-trial.rst`).
 
 ## Building and testing
 
@@ -56,19 +69,20 @@ The test command, which CI runs from a fresh clone, is
     bash scripts/ci.sh
 
 It runs the testbench in both simulators, the own simulations, the sign-off
-command's function checks, the flow through placement with its checks, the
-equivalence proof of the placed netlist and the early sign-off run, and ends
-with a line `N passed, N failed`.
+command's function checks (lock, design, bench, coverage, mutants), the flow
+through placement with its checks, the equivalence proof and the scan shift
+simulation of the placed netlist, and the early sign-off run, and ends with a
+line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, macros, pins, grid, scan swap, placement, stitching |
-| `make picture` | the placed layout picture |
+| `make flow-final` | clock trees, routing, fill, ECO, GDS, picture and clock check |
+| `make signoff` | the whole sign-off and the own checks on the final layout |
 | `make bench` | every testbench run in both simulators |
-| `make occ-sim xcheck` | the OCC simulation and the four-state reset check |
-| `make floorplan-check vt-check` | the placed design against the floorplan, scan and Vt targets |
-| `signoff run signoff/summer_llr.toml` | the sign-off |
+| `make occ-sim xcheck scan-sim equiv` | the own simulations and the equivalence proof |
+| `make floorplan-check vt-check clock-check` | floorplan, scan, Vt and clock targets |
 
 Build products go to `build/`, which should be a link to a folder outside the
 checkout (for example under /var/cache).
@@ -79,4 +93,5 @@ The project needs the installed sign-off command `signoff`; only its
 `SIGNOFF PASS` counts as signed off. Synthesis, the layout tool, the
 simulator and the equivalence checker are called through `tools/`, whose
 README gives their versions and which one runs each step. OpenROAD draws the
-pictures, and Verilator runs the testbench as the sign-off command does.
+pictures, KLayout merges the GDS, and Verilator runs the testbench as the
+sign-off command does.
