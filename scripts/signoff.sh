@@ -27,8 +27,12 @@ step() {
 }
 
 # only SIGNOFF PASS signs off
+# SIGNOFF_RECORD=1 writes this run's figures to runs/signoff.csv, to be committed
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+
 signoff_verdict() {
-    signoff run signoff/summer_llr.toml -j "$jobs" --out "$out" | tee "$log_dir/verdict.txt"
+    signoff run signoff/summer_llr.toml -j "$jobs" --out "$out" "${record[@]}" | tee "$log_dir/verdict.txt"
     tail -1 "$log_dir/verdict.txt" | grep -q '^SIGNOFF PASS'
 }
 
