@@ -29,9 +29,10 @@ step() {
 signoff_step() {
     local out=$1
     shift
-    signoff run signoff/summer_llr.toml --out "$out" "$@" | tee "$out.txt"
+    local verdict="$log_dir/$(basename "$out").txt"
+    signoff run signoff/summer_llr.toml --out "$out" "$@" | tee "$verdict"
     local status=${PIPESTATUS[0]}
-    [ "$status" -eq 0 ] && tail -1 "$out.txt" | grep -qE 'SIGNOFF (PASS|OPEN|PARTIAL)'
+    [ "$status" -eq 0 ] && tail -1 "$verdict" | grep -qE 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
 # function: the bench in both simulators, the own simulations
