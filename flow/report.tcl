@@ -54,7 +54,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
   -fields {fanout capacitance} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-# Static IR estimate on the placed grid, fed over every M7 strap, with the banks' and
+# Static IR estimate on the placed grid, fed over every M9 strap, with the banks' and
 # the table's full-rate power and an assumed input activity for the cells.
 set_power_activity -input -activity $ir_activity
 foreach inst [$block getInsts] {
