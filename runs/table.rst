@@ -88,3 +88,13 @@ The record of each run is the file of its name in this folder.
      - 0 (sign-off routing and drc)
      - 42,348
      - 6,888 cells, 11,938 macros
+   * - ir-grid
+     - 085d3fd and the M8/M9 mesh
+     - ECO, sign-off power, ir, routing and grid (drc unfinished)
+     - +84.6
+     - 0
+     - +12.3
+     - 25 edges, all with free tracks
+     - 779 router markers at pins, sign-off routing 0
+     - 42,009
+     -
