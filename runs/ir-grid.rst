@@ -34,7 +34,7 @@ on a 54 um grid (ten mesh pitches, close to the 50 um bump pitch seen in
 earlier ASAP7 work), VDD and VSS alternating 27 um apart along each row, with
 16 um pads, centred on the bounding square and kept off the notch. That gives
 12 bumps per rail inside the L, about 7.7 mA each. Every point of the L is
-within about 40 um of a bump of each rail. A bump feeds the crossings of its
+within about 50 um of a bump of each rail. A bump feeds the crossings of its
 rail's M8 and M9 straps under its pad, nine points each, 108 per rail. The
 sources in the sign-off configuration are generated from the grid settings
 by ``scripts/power_sources.py``.
@@ -177,8 +177,9 @@ rules, and none are on V7 or V8 spacing or on M8 or M9. The same windows hold
 a few markers of rules that the earlier run's windows did not show (M4.W.5,
 M4.S.2, M5.W.5, M6.W.5, GCUT.AUX.1, V1.M2.EN.2, M2.A.1 and M3.A.1). These lie
 at cells and signal wire ends, not on the grid, and whether sign-off judges
-them is still open. The
-flow's own placed-stage drop figure still feeds every top strap, now the M9
-straps, so it reads far below sign-off and is no gate. The bump pitch, pad
+them is still open.
+
+The flow's own placed-stage drop figure still feeds every top strap, now the
+M9 straps, so it reads far below sign-off and is no gate. The bump pitch, pad
 size and the 1% left for the top level are assumptions that the top level
 must confirm.
