@@ -113,8 +113,8 @@ one port buffer.
      - South, M5
      - x 58.4 to 114.6
    * - VDD, VSS
-     - M7
-     - The M7 straps
+     - M9
+     - The M9 straps of the mesh
 
 Clocks
 ------
@@ -314,17 +314,20 @@ The exceptions, all with their reason in the SDC:
 Power
 -----
 
-The grid has rails on M1 and M2 along the rows and straps on M5 (0.12 um at a
-5.4 um pitch), M6 (0.288 um at 5.4 um) and M7 (0.544 um at 10.8 um). M7 is the
-top layer of the block, for signals and supply alike, and the supply pins are
-the M7 straps. We assume that the top level's straps cross the block at a
-54 um pitch each way and feed our M7 straps where they cross, and the sign-off
-IR analysis places its sources there. The limit is 3% static drop on each rail,
-with 2.0 mW for each accumulator SRAM and 0.5 mW for the table SRAM at full
-rate. Since the drops of the levels add, the top level's own grid must stay
-within what is left of the chip's budget. The placement stage's own estimate
-is 0.67% on VDD and 0.73% on VSS (``make place``, commit 262e8fc). No
-sign-off IR figure exists yet.
+The grid has rails on M1 and M2 along the rows, straps on M5 (0.12 um at a
+5.4 um pitch), M6 (0.288 um at 5.4 um) and M7 (0.544 um at 10.8 um), and a
+mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical) at 5.4 um a rail.
+Signals stay on M2 to M7, so the mesh costs no signal tracks, and the supply
+pins are the M9 straps. We assume that the top level feeds the block through
+bumps on M9, each rail on a 54 um grid with VDD and VSS 27 um apart along a
+row and 16 um pads, centred on the bounding square and kept off the notch
+(12 bumps a rail); the sign-off IR analysis takes its sources at the strap
+crossings under each pad (``scripts/power_sources.py``). The limit is 3%
+static drop on each rail, with 2.0 mW for each accumulator SRAM and 0.5 mW
+for the table SRAM at full rate. The block keeps to 2% so that the top
+level's own drop can add. Sign-off reads 0.98% on VDD and 1.25% on VSS at
+64.4 mW (``runs/ir-grid.rst``). The top level must confirm the bump pitch,
+or the analysis must be run again on the real one.
 
 What the top level provides
 ---------------------------
@@ -341,8 +344,8 @@ What the top level provides
   memory.
 - The three resets, each held for at least 40 ns.
 - test_mode as a static strap and the test controller sequence above.
-- Supply straps above M7 at the assumed 54 um pitch, or a new IR run on the
-  real pitch.
+- Supply bumps on the block's M9 mesh at the assumed 54 um pitch, or a new
+  IR run on the real pitch.
 
 Open items
 ----------

@@ -924,27 +924,28 @@ those of the routed layout of run port-buffers.
      - South, M5
      - x 58.4 to 114.6 um
    * - VDD, VSS
-     - M7
-     - The M7 straps of the grid
+     - M9
+     - The M9 straps of the mesh
 
 Every port is registered next to its pin with no logic between, apart from the
 port buffer that every signal port gets after the clock tree, and no data path
 crosses the block without a flop. Signals route on M2 to M7, clocks on M4 to
 M7.
 
-The power grid has rails on M1 and M2 along the rows, straps on M5 (0.12 um
-wide at a 5.4 um pitch), M6 (0.288 um at 5.4 um) and M7 (0.544 um at
-10.8 um), and the block's supply pins on M7. The M6 to M7 vias are spread to a
-0.078 um cut pitch, since the stock via arrays break the cut spacing rule. The
-macros' supply pins are M4 bars across their width, reached from the M5
-straps. We assume that the top level's straps cross ours at a 54 um pitch each
-way, five of our M7 pitches, and feed our M7 straps where they cross, and the
-sign-off IR analysis takes its sources at those points. The static IR drop
-limit is 3% on each rail, with 2.0 mW for each bank and 0.5 mW for the table
-memory at full rate. The placement stage's own estimate, with an input activity
-of 0.2 and the grid fed over every M7 strap, is 0.67% on VDD and 0.73% on VSS
-(``make place``, commit 262e8fc). It is not the sign-off figure, which no
-completed sign-off run has given yet.
+The power grid has rails on M1 and M2 along the rows, straps on M5 (0.12 um at a
+5.4 um pitch), M6 (0.288 um at 5.4 um) and M7 (0.544 um at 10.8 um), and a
+mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical) at 5.4 um a rail.
+Signals stay on M2 to M7, so the mesh costs no signal tracks, and the supply
+pins are the M9 straps. We assume that the top level feeds the block through
+bumps on M9, each rail on a 54 um grid with VDD and VSS 27 um apart along a
+row and 16 um pads, centred on the bounding square and kept off the notch
+(12 bumps a rail); the sign-off IR analysis takes its sources at the strap
+crossings under each pad (``scripts/power_sources.py``). The limit is 3%
+static drop on each rail, with 2.0 mW for each accumulator SRAM and 0.5 mW
+for the table SRAM at full rate. The block keeps to 2% so that the top
+level's own drop can add. Sign-off reads 0.98% on VDD and 1.25% on VSS at
+64.4 mW (``runs/ir-grid.rst``). The top level must confirm the bump pitch,
+or the analysis must be run again on the real one.
 
 Budgets
 -------

@@ -30,8 +30,8 @@ top level.
 
 The feed is our assumption, since the requirements leave the pitch to us.
 The top level is taken to reach the block through bumps on its M9: each rail
-on a 54 um grid (ten mesh pitches, close to the 50 um bump pitch seen in
-earlier ASAP7 work), VDD and VSS alternating 27 um apart along each row, with
+on a 54 um grid (ten mesh pitches, near a common 50 um bump
+pitch), VDD and VSS alternating 27 um apart along each row, with
 16 um pads, centred on the bounding square and kept off the notch. That gives
 12 bumps per rail inside the L, about 7.7 mA each. Every point of the L is
 within about 50 um of a bump of each rail. A bump feeds the crossings of its
