@@ -54,3 +54,8 @@ Mutant            Why no test catches it
 107               A lost reset of u_tracker.table_index. An arm always writes the index
                   before anything reads it.
 ================  =====================================================================
+
+In the CI run of commit 2334d1a (``bash scripts/ci.sh`` in a fresh clone,
+13 passed, 0 failed, 31 minutes), the peak run's 1,024-cycle bound catches
+mutants 7 and 91, so three survivors remain: 103, 107 and 109, all lost
+resets that the reasons above cover.
