@@ -13,8 +13,10 @@ items).
 Views
 -----
 
-Every view is built into build/flow by make from a clean checkout. None is
-committed.
+Every view is built by make from a clean checkout, and none is committed.
+``make views`` copies or writes the hand-off set into build/flow/views and
+reads every file back in OpenROAD. The check fails on any read error or on
+any warning other than the kit's own Liberty and filler notes.
 
 .. list-table::
    :header-rows: 1
@@ -25,39 +27,54 @@ committed.
      - File
      - Note
    * - GDS
-     - ``make gds``
-     - build/flow/final.gds
+     - ``make views`` (``make gds`` for build/flow/final.gds)
+     - build/flow/views/summer_llr.gds
      - The kit ships no layout for the SRAMs, so they stand as black boxes
        with their LEF pins and the top-level merge must supply them
+   * - LEF
+     - ``make views``
+     - build/flow/views/summer_llr.lef
+     - Abstract with pins on M4 and M5 and the supplies on M9. SIZE is the
+       221.40 um bounding square, because LEF has no L-shaped outline. Every
+       layer is obstructed over the L only, so the notch is free for the
+       top level, and the kit's technology LEF has no overlap layer to mark it
+   * - Liberty timing model
+     - ``make views``
+     - build/flow/views/summer_llr_SS.lib, summer_llr_TT.lib,
+       summer_llr_FF.lib
+     - Func mode, one corner per session, with extracted parasitics. The
+       models are written from a copy of the func constraints without
+       set_driving_cell, so no arc contains the port driver's delay. The model
+       leaves out exceptions given with -through or -to
+   * - Netlist
+     - ``make views`` (``make final`` for build/flow/final.v)
+     - build/flow/views/summer_llr.v
+     - Routed netlist with scan flops, chains, clock trees and buffers. The
+       synthesized netlist before scan is build/flow/synth.v (``make synth``)
+   * - SPEF
+     - ``make views``
+     - build/flow/views/summer_llr_SS.spef, summer_llr_TT.spef,
+       summer_llr_FF.spef
+     - Extracted with the platform's rcx_patterns.rules, which hold one
+       process corner. The three files are written in each corner's session
+       and differ only in rounding
+   * - SDC per mode
+     - ``make views``
+     - build/flow/views/summer_llr_func.sdc, summer_llr_shift.sdc,
+       summer_llr_capture.sdc
+     - Written by the layout tool from sdc/func.sdc, sdc/shift.sdc and
+       sdc/capture.sdc at the slow corner, with each port delay's reference
+       pin (the mean clock arrival) resolved on this layout, so they need no
+       helper. write_sdc drops comments
+   * - SDC sources
+     - ``make views``
+     - build/flow/views/sdc/func.sdc, shift.sdc, capture.sdc, clocks.tcl
+     - Copies of the constraints with every exception's reason. They source
+       the sign-off command's SDC helper for the mean clock arrival
    * - Routed DEF
      - ``make final``
      - build/flow/final.def
      - After fill and the ECO stage
-   * - Netlist
-     - ``make final``
-     - build/flow/final.v
-     - Routed netlist with scan flops, chains, clock trees and buffers. The
-       synthesized netlist before scan is build/flow/synth.v (``make synth``)
-   * - SDC per mode
-     - none (sources)
-     - sdc/func.sdc, sdc/shift.sdc, sdc/capture.sdc, with sdc/clocks.tcl
-     - They source the sign-off command's SDC helper for the mean clock
-       arrival that the port budgets count from. No stand-alone copy is
-       written yet
-   * - LEF
-     - none
-     -
-     - Not built yet
-   * - Liberty timing model
-     - none
-     -
-     - Not built yet
-   * - SPEF
-     - none
-     -
-     - Not built by make. The sign-off command extracts its own parasitics
-       into its run folder, and the clock check can read them
-       (``CLOCK_CHECK_SPEF``)
    * - Picture
      - ``make final-picture``
      - build/flow/final.png
@@ -350,14 +367,15 @@ What the top level provides
 Open items
 ----------
 
-- The LEF, the Liberty timing model, a stand-alone SDC and the SPEF are not
-  built by make.
-- No complete run of the sign-off command has passed yet. Slack, electrical,
-  clocks, routing and LVS pass on the layout of run port-buffers. DRC, IR
-  drop and the full run have not been run to the end.
+- The LEF's outline is the bounding square, since LEF has no L-shaped
+  outline. Its obstructions cover only the L, so the notch is free for the
+  decoder's buffer, but a top-level placer sees the whole square as the
+  block's footprint.
+- The timing models leave out exceptions given with -through or -to, which
+  the model writer does not carry, so the clock-to-clock bounds of func mode
+  are not in them.
 - The router reports 779 markers at the LLR pins, which end on the notch
-  edge, and at core_clk, which straddles the south edge. Sign-off's routing
-  check passes on the same layout (run first-route).
-- The floorplan check does not yet trace the chain ends through their AND
-  with test_mode, so it fails on the current placed design (*Summer-LLR
-  design review*, row R11).
+  edge, and at core_clk, which straddles the south edge. The sign-off routing
+  and DRC checks pass on the same layout (run first-signoff).
+- The sign-off status of the current layout is in the README and in
+  ``signoff/pending``.
