@@ -1685,6 +1685,10 @@ module summer_llr_tb;
     for (int i = 0; i < extra; i++) bits.push_back(1'($urandom));
     for (int position = 3; position >= 0; position--) bits.push_back(control[position]);
     @(negedge scan_clk);
+
+    // Shifting moves every stitched chain of a netlist, so the ports carry no
+    // transfers until the reset that follows the shift.
+    capture_session = 1;
     test_mode = 1;
     scan_en = 1;
     foreach (bits[i]) begin
@@ -1849,6 +1853,8 @@ module summer_llr_tb;
     foreach (controls[k]) begin
       shift_control(controls[k], 12);
       reset_all();
+      capture_session = 0;
+      held_valid = 0;
       for (int t = 0; t < 2; t++) write_table(t, random_table());
       write_reg(ADDR_IRQ_ENABLE, 32'h0A);
       if (k == 0) scan_wiggle = 1;

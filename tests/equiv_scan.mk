@@ -8,7 +8,7 @@ CHECK_PYTHON ?= python3
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Physical cells without a function, left out of every netlist copy
-PHYSICAL_CELLS = TAPCELL_ASAP7_75t_R
+PHYSICAL_CELLS = TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # $(call netlist_of,DESIGN,OUT,LOG): a Verilog netlist from a layout database, or the netlist itself
 netlist_of = case "$(1)" in \
