@@ -127,7 +127,6 @@ foreach {domain pattern first count} $scan_domains {
 
     set previous [port_net "scan_in\[$index\]"]
     set position 0
-    set last_flop [lindex $members end]
     foreach inst $members {
       [$inst findITerm SI] disconnect
       [$inst findITerm SI] connect $previous
@@ -146,7 +145,12 @@ foreach {domain pattern first count} $scan_domains {
     set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm Y] connect $gate_net
     $out_port connect $gate_net
-    lassign [$last_flop getLocation] gate_x gate_y
+    # The gate sits at its port, next to test_mode on the same edge, so the
+    # test_mode net stays short and the chain end's wire is repaired as data.
+    set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+    set core_box [$block getCoreArea]
+    set gate_x [expr {max([$pin_box xMin], [$core_box xMin])}]
+    set gate_y [expr {max([$pin_box yMin], [$core_box yMin])}]
     $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
     if {$old_net ne "NULL"} { remove_dead_drivers $old_net }
