@@ -36,3 +36,6 @@ its LLR and ingress monitors went on judging the ports during the shift. The
 interface specification gives the ports no meaning in shift, and the run
 resets the block after each shift, so the monitors now pause from the start
 of the shift until that reset.
+
+With both fixes (commit bbea719), ``signoff run --only gatesim,electrical``
+on the rebuilt layout passes: electrical 19 of 19 and gatesim 24 of 24.

@@ -98,3 +98,13 @@ The record of each run is the file of its name in this folder.
      - 779 router markers at pins, sign-off routing 0
      - 42,009
      -
+   * - second-signoff
+     - aa62137
+     - whole sign-off run
+     - +97.2
+     - 0
+     - +11.3
+     - 25 edges, all with free tracks
+     - 0 (sign-off routing and drc)
+     -
+     - 6,867 cells, 11,938 macros
