@@ -21,46 +21,55 @@ and the table SRAM near the inner corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk | func and capture +84.7 ps, shift +343.7 ps, TNS 0 | first-signoff, commit 262e8fc |
-| Hold, all modes, SS and FF | 0 ps | +9.9 ps worst (shift, FF) | first-signoff |
+| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk | +97.2 ps worst, TNS 0 | second-signoff, commit aa62137 |
+| Hold, all modes, SS and FF | 0 ps | +11.3 ps worst | second-signoff |
 | core_clk insertion through OCC A | 350 ps | 312 ps at SS, func and capture | clock-check, commit 262e8fc |
 | Skew within core_clk, ch_clk | 80 ps | 40 ps, 3 ps at SS | clock-check |
-| Static IR drop | 3% per rail | 6.73% VDD, 6.71% VSS (open) | first-signoff |
+| Static IR drop | 3% per rail | 0.98% VDD, 1.25% VSS at 64.4 mW | ir-grid, commit 6b86bfc |
 | SLVT share | 25% of cells | 0.4% routed | port-buffers |
 | Starting utilization | 52% | 52.9% placed | `make floorplan-check`, commit 274a0ed |
-| Size | about 48,000 cells (estimate) | 35,759 cells at synthesis, 42,348 routed, plus 9 SRAMs | RTL freeze, commit 6eb1b34 |
+| Size | about 48,000 cells (estimate) | 35,759 cells at synthesis, about 42,000 routed, plus 9 SRAMs | RTL freeze, commit 6eb1b34 |
 | Ingress stalls, workload | 0 | 0 | bench run workload |
 | Ingress rate, workload | 1,000 beats per 1,000 ch_clk cycles | 1,000 | bench run workload |
 | Peak issue | 1,200 core cycles per 1,000 beats | 1,000 | bench run peak |
 | Codeword map time | 256 core cycles | 256 | bench run mapping |
 | OCC pulses | as programmed, none under half a period | exact; narrowest phase 444.4 ps (core), 625.0 ps (ch) | `make occ-sim` |
 
-The run names refer to the records in `runs/`. The bench figures come from
-`make bench` at commit 90b2e62 (24 runs in two simulators), and the first
-whole sign-off run is recorded in `runs/first-signoff.rst`.
+The run names refer to the records in `runs/`, and `runs/signoff.csv` holds
+the figures that the second run recorded. The bench figures come from every
+run of the sign-off command since commit 90b2e62.
+
+![Routed layout](doc/images/final.png)
+
+The routed layout of commit aa62137 (`make final-picture`), with the fill
+cells drawn and the wiring hidden.
 
 ## Status
 
-The design is not signed off. The last whole sign-off run (commit 262e8fc)
-passed 26 checks and failed three: gatesim on the final netlist in the bench's
-scan run, since fixed in the flow by gating the flops' scan enable with
-test_mode (commit 4290f2f); static IR drop at 6.7% against 3%, which a grid
-taken up to M9 is to fix; and the record check, which needs a recorded run.
-`signoff/pending` lists what a run reports open.
+The design is not signed off yet. The second whole sign-off run (commit
+aa62137, `runs/second-signoff.rst`) passed 26 checks and failed two:
+electrical, on slew at the scan-output gates' test_mode pins, and gatesim, in
+the bench's scan run, which judged the ports during a shift. Both are fixed
+at commit bbea719, where `signoff run --only gatesim,electrical` passes on
+the rebuilt layout. A whole run on that commit is the next step. Of the own
+checks, the clock, OCC, four-state, Vt, floorplan and scan shift checks pass.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`), the full RTL (frozen at commit 6eb1b34), the reference
 model and the self-checking testbench (12 runs, 100% line and branch coverage,
-29 of 30 mutants caught), the OCC simulation, the four-state reset check, the
-scan shift simulation, the equivalence proof of the placed netlist,
-constraints for the three modes, the L-shaped floorplan, scan, clock trees,
-routing, fill, the ECO stage and the GDS.
+27 of 30 mutants and 16 of 20 in control logic caught), the OCC simulation,
+the four-state reset check, the scan shift simulation, the equivalence proof
+of the placed netlist, constraints for the three modes, the L-shaped
+floorplan, scan, clock trees, routing, fill, the ECO stage, the power mesh,
+the GDS and the hand-off views (`make views`).
 
-Open: IR drop; a whole sign-off run on the current flow; the hand-off LEF,
-Liberty and SPEF views, which no make target builds yet; and the scripted
-M6/M7 clock spine of the plan, which was tried and dropped for the stock tree
-(`runs/spine-trial.rst`).
+Open: a whole passing sign-off run; the scripted M6/M7 clock spine of the
+plan, which was tried and dropped for the stock tree
+(`runs/spine-trial.rst`); a LEF whose outline is the bounding square, since
+LEF has no L-shaped outline (its obstructions follow the L); the bump pitch
+behind the IR figure, which is our assumption and must be confirmed by the
+top level. `signoff/pending` lists what a run reports open.
 
 ## Building and testing
 
@@ -79,6 +88,7 @@ line `N passed, N failed`.
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, macros, pins, grid, scan swap, placement, stitching |
 | `make flow-final` | clock trees, routing, fill, ECO, GDS, picture and clock check |
+| `make views` | LEF, timing models, SPEF, netlist and SDC for hand-off |
 | `make signoff` | the whole sign-off and the own checks on the final layout |
 | `make bench` | every testbench run in both simulators |
 | `make occ-sim xcheck scan-sim equiv` | the own simulations and the equivalence proof |
