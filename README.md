@@ -58,7 +58,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`), the full RTL (frozen at commit 6eb1b34), the reference
 model and the self-checking testbench (12 runs, 100% line and branch coverage,
-27 of 30 mutants and 16 of 20 in control logic caught), the OCC simulation,
+30 of 30 mutants and 17 of 20 in control logic caught), the OCC simulation,
 the four-state reset check, the scan shift simulation, the equivalence proof
 of the placed netlist, constraints for the three modes, the L-shaped
 floorplan, scan, clock trees, routing, fill, the ECO stage, the power mesh,
