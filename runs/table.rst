@@ -108,3 +108,13 @@ The record of each run is the file of its name in this folder.
      - 0 (sign-off routing and drc)
      -
      - 6,867 cells, 11,938 macros
+   * - third-signoff
+     - bbea719
+     - whole sign-off run
+     - +44.1
+     - 0
+     - +11.4
+     - 25 edges, all with free tracks
+     - 0 (sign-off routing and drc)
+     - 42,040
+     - 6,862 cells, 11,938 macros

@@ -21,11 +21,11 @@ and the table SRAM near the inner corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk | +97.2 ps worst, TNS 0 | second-signoff, commit aa62137 |
-| Hold, all modes, SS and FF | 0 ps | +11.3 ps worst | second-signoff |
+| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk | +44.1 ps worst, TNS 0 | third-signoff, commit bbea719 |
+| Hold, all modes, SS and FF | 0 ps | +11.4 ps worst | third-signoff |
 | core_clk insertion through OCC A | 350 ps | 312 ps at SS, func and capture | clock-check, commit 262e8fc |
-| Skew within core_clk, ch_clk | 80 ps | 40 ps, 3 ps at SS | clock-check |
-| Static IR drop | 3% per rail | 0.98% VDD, 1.25% VSS at 64.4 mW | ir-grid, commit 6b86bfc |
+| Skew within core_clk, ch_clk | 80 ps | 40 ps, 3 ps at SS (sign-off's clock_skew 24 ps) | clock-check, third-signoff |
+| Static IR drop | 3% per rail | 1.25% worst rail at 64.3 mW | third-signoff |
 | SLVT share | 25% of cells | 0.4% routed | port-buffers |
 | Starting utilization | 52% | 52.9% placed | `make floorplan-check`, commit 274a0ed |
 | Size | about 48,000 cells (estimate) | 35,759 cells at synthesis, about 42,000 routed, plus 9 SRAMs | RTL freeze, commit 6eb1b34 |
@@ -46,13 +46,13 @@ cells drawn and the wiring hidden.
 
 ## Status
 
-The design is not signed off yet. The second whole sign-off run (commit
-aa62137, `runs/second-signoff.rst`) passed 26 checks and failed two:
-electrical, on slew at the scan-output gates' test_mode pins, and gatesim, in
-the bench's scan run, which judged the ports during a shift. Both are fixed
-at commit bbea719, where `signoff run --only gatesim,electrical` passes on
-the rebuilt layout. A whole run on that commit is the next step. Of the own
-checks, the clock, OCC, four-state, Vt, floorplan and scan shift checks pass.
+The design is not signed off. The last whole run of `make signoff` (commit
+bbea719, `runs/third-signoff.rst`) passed 28 sign-off checks in all three
+modes and every own check; it failed only the record check, because worst
+setup slack moved from the recorded +97.2 ps to +44.1 ps when the
+scan-output gates moved to the south edge. That figure was recorded again
+with `--only slack --record` on the same layout, and a whole run on this
+commit is the next step.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the integration notes
