@@ -8,11 +8,11 @@ summer_llr,core_area_um2,47123.7
 summer_llr,die_area_um2,49018
 summer_llr,excepted_endpoints,6256
 summer_llr,exceptions,48
-summer_llr,hold_slack_ns,0.01128
+summer_llr,hold_slack_ns,0.011419
 summer_llr,max_delays_ns,19.2778
 summer_llr,period_ns,0.888889
 summer_llr,power_mw,64.2969
-summer_llr,setup_slack_ns,0.09723
+summer_llr,setup_slack_ns,0.044056
 summer_llr,synth_cells,35750
 summer_llr,timed_endpoints,71982
 summer_llr,wire_length_um,371884
