@@ -216,6 +216,10 @@ sign-off checks by their group in the sign-off command.
      - Passed (make bench, commit 6eb1b34)
 
 A row counts as covered once its runs have passed, and the run records hold the
-figures. R11 stays open until the floorplan check traces the gated chain ends
-and the LEF is built. Later changes of the architecture get the same review
-before they are built.
+figures. The floorplan check now traces the gated chain ends (commit 4290f2f)
+and ``make views`` builds the LEF, whose outline is the bounding square with
+obstructions on the L only, since LEF has no L-shaped outline. Later changes
+of the architecture get the same review before they are built. Two changes
+made during implementation have not had that review yet: the stock clock tree
+in place of the scripted M6/M7 spine, and the power mesh on M8 and M9 with
+its assumed bumps (runs spine-trial and ir-grid).
