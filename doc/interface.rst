@@ -192,7 +192,7 @@ Address      Name        Type   Fields
 0x010        IRQ_ENABLE  R/W    [3:0] done interrupt of slot s, [4] error interrupt
 0x014        ERROR       R/W1C  [0] drop, [1] arm_refused, [2] abort_refused
 0x018        ERROR_TAG   R      [1:0] slot, [7:4] rank, [18:8] byte column, [26:24] cause
-0x01C        DROP_COUNT  R      [15:0] dropped beats since the core reset, saturating at 65,535
+0x01C        DROP_COUNT  R/WC   [15:0] dropped beats since the last clear or core reset, saturating at 65,535
 0x020 + 4s   RANK_MASK   R      [14:0] bit r set when rank r of slot s has 128 accepted beats
 0x800 + 8t   TABLE_LO    R/W    Table t, LLRs for counts 0 to 7, count k in [4k+3:4k]
 0x804 + 8t   TABLE_HI    R/W    Table t, LLRs for counts 8 to 15, count k in [4(k-8)+3:4(k-8)]
@@ -217,6 +217,14 @@ table t in one memory write, whatever table the staging register was loaded
 for. The mapper therefore sees a table either wholly old or wholly new. A read
 of TABLE_LO or TABLE_HI reads table t from memory and returns the half it
 names. The staging register cannot be read.
+
+From release 1.1, a write to DROP_COUNT clears it to 0, whatever the data, so
+firmware can count drops per batch of codewords without a core reset. A drop in
+the same core cycle as the clear is counted after it, so the count reads 1 and
+no drop is lost. The write is a core access, so while the core is in reset it
+ends with apb_pslverr and changes nothing. Reads, saturation at 65,535 and the
+reset value are as in release 1.0, where DROP_COUNT is read-only and a write to
+it changes nothing.
 
 ERROR_TAG holds the tag of the first beat dropped since ERROR.drop was last
 cleared, and is loaded again by the first drop after the clear. A write of 1
@@ -246,6 +254,9 @@ APB table access against the mapper's fetch        The mapper's fetch goes first
                                                    completes whole, before or after the fetch, never between halves.
 TABLE_HI write against a slot being started        The slot maps with the table as it stood at its fetch.
 DONE or ERROR clear against a new event            The event wins and the bit stays set. ERROR_TAG keeps its tag.
+DROP_COUNT clear against a drop (release 1.1)      The clear goes first and the drop is counted, so the count
+                                                   reads 1. A drop one core cycle earlier is cleared, one later
+                                                   counts on from 1.
 Several complete slots                             Mapped in completion order.
 =================================================  ================================================================
 
@@ -346,3 +357,13 @@ The capture sequence for the tester:
 In shift every register behind the OCCs and the pclk test mux is clocked by
 scan_clk. No pulse on an OCC output is narrower than half a period of the clock
 it comes from.
+
+Changes between releases
+------------------------
+
+=======  =====================================================================================
+Release  Change
+=======  =====================================================================================
+1.1      A write to DROP_COUNT clears it. In release 1.0 such a write completes without an
+         error and changes nothing.
+=======  =====================================================================================
