@@ -191,3 +191,4 @@ signoff:
 
 include flow/views.mk
 -include tests/ir.mk
+include eco/eco.mk
