@@ -12,13 +12,13 @@ ECO_RTL = $(ECO_SRC)/rtl/summer_llr.sv $(filter-out $(ECO_SRC)/rtl/summer_llr.sv
 .PHONY: eco1-sources
 
 # patched copy of the 1.0 RTL and bench
-$(ECO_SRC)/applied: $(ECO_BASE_FILES) $(wildcard $(ECO_PATCHES))
+$(ECO_SRC)/applied: $(ECO_BASE_FILES) $(ECO_PATCHES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tb
 	cp -r rtl $(ECO_SRC)/
 	cp -r tb/ref_model.sv tb/summer_llr_tb.sv tb/kit_cells.sv tb/models $(ECO_SRC)/tb/
 	for patch in $(ECO_PATCHES); do \
-	  if [ -f $$patch ]; then patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; fi; \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
 

@@ -106,13 +106,13 @@ if {$repair} {
     }
   }
   detailed_placement
-  # nets of the ECO's cells, old and new, are wired again
+  # Only the nets of cells that the ECO owns are wired again. Fixed cells (SRAMs,
+  # taps, the clock tree) are not the ECO's either.
+  foreach name $held { set is_held($name) 1 }
   set rewire {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-      continue
-    }
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    if {[info exists is_held([$inst getName])]} { continue }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { lappend rewire $net }
@@ -131,6 +131,11 @@ if {$repair} {
   note "repair: [expr {$changed - [llength $new_cells]}] cells added to the ECO's [llength $new_cells]"
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   slack_table "after repair, the flow's extraction with the rules file that sign-off uses"
+  set worst [get_property [lindex [find_timing_paths -to $register_pins -path_delay max -scenes func_slow] 0] slack]
+  if {$worst < $eco_setup_target} {
+    note [format "setup target of %d ps not reached: %.1f ps, with only the new cells free to change" \
+      $eco_setup_target $worst]
+  }
 } else {
   note "no repair: every path into DROP_COUNT meets setup by $eco_setup_target ps and hold by $hold_margin ps"
 }
