@@ -3,12 +3,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Cores, 15 in all. The sign-off function checks are the longest step and take
-# 11 throughout, so that its three bench builds, its proofs and the mutants'
-# Verilator run all start at once. The flow takes 2 while the bench and the own
-# simulations take 2. Then the early sign-off run takes 3 and the other checks
-# of the placed design 1.
-signoff_jobs=11
+# Cores, 15 in all. The sign-off function checks are the longest steps: those
+# of release 1.0 take 6 and those of the release-1.1 ECO on its patched copy 5,
+# throughout. The flow takes 2 while the bench and the own simulations take 2.
+# Then the early sign-off run takes 3 and the other checks of the placed design 1.
+signoff_jobs=6
+eco_signoff_jobs=5
 bench_jobs=2
 export FLOW_THREADS=2
 early_jobs=3
@@ -39,21 +39,32 @@ step() {
 
 # a sign-off run passes here only with its expected verdict on the last line
 signoff_step() {
-    local out=$1
-    shift
+    local config=$1
+    local out=$2
+    shift 2
     local verdict="$log_dir/$(basename "$out").txt"
-    signoff run signoff/summer_llr.toml --out "$out" "$@" | tee "$verdict"
+    signoff run "$config" --out "$out" "$@" | tee "$verdict"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] && tail -1 "$verdict" | grep -qE 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
 # sign-off function checks on the sources
-step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench,mutants,coverage -j "$signoff_jobs" &
+step signoff-function signoff_step signoff/summer_llr.toml build/signoff/ci-function \
+    --only lock,design,bench,mutants,coverage -j "$signoff_jobs" &
 signoff_pid=$!
+
+# the same on release 1.1, the patched copy of the sources
+eco_function() {
+    make eco1-sources && signoff_step signoff/summer_llr_eco1.toml build/signoff/ci-eco1-function \
+        --only lock,design,bench,mutants,coverage -j "$eco_signoff_jobs"
+}
+step eco1-signoff-function eco_function &
+eco_signoff_pid=$!
 
 # function: the bench in both simulators, the own simulations
 function_group() {
     step bench make -k -j "$bench_jobs" bench-sim bench-verilator-extra BENCH_BUILD_JOBS=1
+    step eco1-bench make -k -j "$bench_jobs" eco1-bench-sim
     step sram-wrapper sh tests/sram/run.sh tb/models build/ci/sram
     step occ-sim make occ-sim
     step xcheck make xcheck
@@ -72,14 +83,14 @@ wait "$function_pid" || lost+=("function-group, ended early")
 # The early sign-off run goes beside the other checks of the placed design, which
 # run one after another: each make call rehashes the flow's inputs, which two
 # calls at once would race on.
-step signoff-early signoff_step build/signoff/ci-early --early build/flow/early.def -j "$early_jobs" &
+step signoff-early signoff_step signoff/summer_llr.toml build/signoff/ci-early --early build/flow/early.def -j "$early_jobs" &
 early_pid=$!
 step floorplan-check make floorplan-check
 step vt-check make vt-check
 step equiv make equiv
 step scan-sim make scan-sim
 step equiv-scan-cases make equiv-scan-cases
-wait "$early_pid" "$signoff_pid"
+wait "$early_pid" "$signoff_pid" "$eco_signoff_pid"
 
 passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)
 failures=($(grep -l '^FAIL' "$log_dir"/*.result | xargs -r -n 1 basename | sed 's/\.result$//'))

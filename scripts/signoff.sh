@@ -1,61 +1,110 @@
 #!/usr/bin/env bash
-# Sign-off from a clean build: the layout to GDS, the sign-off command, then the
-# project's own checks on the final layout. Every step runs; any miss fails.
+# Sign-off from a clean build: release 1.0 to GDS with the sign-off command and
+# the project's own checks, then the release-1.1 ECO on that layout with its own
+# sign-off configuration and the same checks. Every step runs; any miss fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-8}
+# Cores, 15 in all, and memory for one sign-off run at a time (about 20 GB
+# each). The ECO stage keeps the flow's 8 threads, so that its routing repeats,
+# and runs beside the 1.0 sign-off run on 7; the 1.1 run then takes 8 beside
+# the own checks of 1.0.
+jobs=${SIGNOFF_JOBS:-7}
+eco_jobs=${SIGNOFF_ECO_JOBS:-8}
 out=build/signoff/summer_llr
+eco_out=build/signoff/summer_llr_eco1
 log_dir=build/signoff-steps
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+rm -f "$log_dir"/*.result
 
+# Steps of the two lanes run side by side, so each keeps its verdict in NAME.result
 step() {
     local name=$1
     shift
+    local result=$log_dir/$name.result
+    echo "FAIL $name: ended without a verdict" > "$result"
     if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name"
+        echo "PASS $name" > "$result.new"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name, last lines of $log_dir/$name.log:"
-        tail -20 "$log_dir/$name.log" | sed 's/^/    /'
+        {
+            echo "FAIL $name, last lines of $log_dir/$name.log:"
+            tail -20 "$log_dir/$name.log" | sed 's/^/    /'
+        } > "$result.new"
     fi
+    mv "$result.new" "$result"
+    flock "$log_dir/print.lock" cat "$result" || cat "$result"
 }
 
 # only SIGNOFF PASS signs off
-# SIGNOFF_RECORD=1 writes this run's figures to runs/signoff.csv, to be committed
+# SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv, to be committed
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
 
 signoff_verdict() {
-    signoff run signoff/summer_llr.toml -j "$jobs" --out "$out" "${record[@]}" | tee "$log_dir/verdict.txt"
-    tail -1 "$log_dir/verdict.txt" | grep -q '^SIGNOFF PASS'
+    local config=$1
+    local dir=$2
+    local threads=$3
+    local verdict=$log_dir/verdict-$(basename "$config" .toml).txt
+    signoff run "$config" -j "$threads" --out "$dir" "${record[@]}" | tee "$verdict"
+    tail -1 "$verdict" | grep -q '^SIGNOFF PASS'
 }
 
 step layout make flow-final
 # the abstract and pin table first, since sign-off compares them with the committed copies
 step views-abstract make views-abstract
-step signoff signoff_verdict
 
-# own checks on the final layout, with the sign-off extraction
-rm -f build/flow/reports/clock_check.rpt
-step clock-check make clock-check CLOCK_CHECK_SPEF="$PWD/$out/parasitics"
-step scan-sim make scan-sim SCAN_NETLIST=build/flow/final.odb
-step equiv make equiv EQUIV_DESIGN=build/flow/final.odb
-step occ-sim make occ-sim
-step xcheck make xcheck
-step vt-check make vt-check VT_DESIGN=build/flow/final.def
-step floorplan-check make floorplan-check PLACED_DEF=build/flow/final.def
-step ir-check make ir-check IR_SIGNOFF="$out"
-step worst-paths make worst-paths WORST_PATHS_SIGNOFF="$out"
+# release 1.0: the own checks on the final layout with the sign-off extraction
+checks_10() {
+    rm -f build/flow/reports/clock_check.rpt
+    step clock-check make clock-check CLOCK_CHECK_SPEF="$PWD/$out/parasitics"
+    step scan-sim make scan-sim SCAN_NETLIST=build/flow/final.odb
+    step equiv make equiv EQUIV_DESIGN=build/flow/final.odb
+    step occ-sim make occ-sim
+    step xcheck make xcheck
+    step vt-check make vt-check VT_DESIGN=build/flow/final.def
+    step floorplan-check make floorplan-check PLACED_DEF=build/flow/final.def
+    step ir-check make ir-check IR_SIGNOFF="$out"
+    step worst-paths make worst-paths WORST_PATHS_SIGNOFF="$out"
+    # hand-off views: timing models from the sign-off extraction, read back and compared
+    step views make views VIEWS_PARASITICS=signoff VIEWS_SIGNOFF="$out"
+    step lef-check-cases make lef-check-cases
+}
 
-# hand-off views: timing models from the sign-off extraction, read back and compared
-step views make views VIEWS_PARASITICS=signoff VIEWS_SIGNOFF="$out"
-step lef-check-cases make lef-check-cases
+# release 1.1: the same on the ECO's layout and the patched sources
+checks_11() {
+    rm -f build/eco1/reports/clock_check.rpt
+    step eco1-clock-check make eco1-clock-check CLOCK_CHECK_SPEF="$PWD/$eco_out/parasitics"
+    step eco1-scan-sim make eco1-scan-sim
+    step eco1-equiv make eco1-equiv
+    step eco1-occ-sim make eco1-occ-sim
+    step eco1-xcheck make eco1-xcheck
+    step eco1-vt-check make eco1-vt-check
+    step eco1-floorplan-check make eco1-floorplan-check
+    step eco1-ir-check make eco1-ir-check ECO_SIGNOFF="$eco_out"
+    step eco1-worst-paths make eco1-worst-paths ECO_SIGNOFF="$eco_out"
+    step eco1-views make eco1-views VIEWS_PARASITICS=signoff ECO_VIEWS_SIGNOFF="$eco_out"
+    step eco1-lef-check-cases make eco1-lef-check-cases
+}
 
+# the 1.0 sign-off run beside the ECO stage on the 1.0 database
+step signoff signoff_verdict signoff/summer_llr.toml "$out" "$jobs" &
+signoff_10=$!
+step eco1-layout make eco1-flow ECO_SIGNOFF_JOBS=4 CLOCK_CHECK_SPEF=
+step eco1-views-abstract make eco1-views-abstract
+wait "$signoff_10"
+
+# then the 1.1 sign-off run beside the own checks of 1.0
+checks_10 &
+checks_10_pid=$!
+step eco1-signoff signoff_verdict signoff/summer_llr_eco1.toml "$eco_out" "$eco_jobs"
+checks_11
+wait "$checks_10_pid"
+
+for config in summer_llr summer_llr_eco1; do
+    [ -f "$log_dir/verdict-$config.txt" ] && echo "$config: $(tail -1 "$log_dir/verdict-$config.txt")"
+done
+passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)
+failures=($(grep -l '^FAIL' "$log_dir"/*.result | xargs -r -n 1 basename | sed 's/\.result$//'))
+failed=${#failures[@]}
 echo "signoff: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
