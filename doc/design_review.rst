@@ -5,7 +5,8 @@ Before design work, the plan's review worked concrete cases through the plan
 and found the faults R1 to R13, and a second reading of the plan found S1 to
 S4. The review of the implementation changes (the stock clock tree in place of
 the scripted spine, and the power mesh on M8 and M9 with its assumed bumps)
-found R14 to R16. Each row gives the failing case, its severity (S for wrong data, a missed
+found R14 to R16, and the review of the release-1.1 change (DROP_COUNT cleared
+by a write) found R17. Each row gives the failing case, its severity (S for wrong data, a missed
 target or a blocked hand-off, M for a budget or closure risk), the fix that the
 plan specifies for the design, the run that covers it, and that run's outcome
 where it has been run. Bench runs are named as the testbench names them, and
@@ -255,6 +256,24 @@ sign-off checks by their group in the sign-off command.
        make ir-sources-check holds the sign-off sources to it.
      - make ir-sources-check in CI (run ir-share)
      - Passed
+
+   * - R17
+     - S
+     - Release 1.1 clears DROP_COUNT by a write. A clear that simply wins
+       over the increment loses a drop that lands in the clear's core cycle.
+       A write that the bridge holds while the core is in reset could also
+       reach the counter after the reset ends and wipe the drops counted
+       since.
+     - A clear loads the count with the drop of its own cycle (0 or 1), as
+       "Where requests meet" specifies. The write is a core access, so it
+       ends with apb_pslverr during a core reset and the core side of the
+       bridge forgets it.
+     - +test=drop_clear (make eco1-bench, and at the end of +test=errors in
+       sign-off's bench): the clear stepped one core cycle at a time across
+       single drops and trains of 16, writes during a core reset, and the
+       reset's release stepped across a write (run eco1)
+     - Passed. Only the white-box build checks the exact cycle; sign-off's
+       ports-only bench passes a design that loses the same-cycle drop
 
 A row counts as covered once its runs have passed, and the run records hold
 the figures. Later changes of the architecture get the same review before they

@@ -637,6 +637,31 @@ What the top level provides
   level's own static drop up to the bumps within 1.5% of 0.7 V (10.5 mV) on
   each rail, or a new IR run on the real array.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one function: a write to DROP_COUNT clears it (*Summer-LLR
+interface*, section APB). It was made as an ECO on the routed release-1.0
+database, so the block's outline, pins, pin order, clock trees and every
+placed 1.0 cell are unchanged, and the sign-off run of 1.1 holds them so
+([frozen] in signoff/summer_llr_eco1.toml). The LEF and the pin table
+rebuilt from the 1.1 layout equal the committed ones, so the top level keeps
+its 1.0 abstract, pin order and SDC. The timing models, the netlist, the
+SPEF and the GDS are those of 1.1, and must replace the 1.0 ones.
+
+The change replaced the next-state logic of the 16 DROP_COUNT registers: 62
+cells of the old logic were removed, and 95 new cells were placed in the gaps
+beside them and routed. That changes the base layers (diffusion, poly and
+contacts), so 1.1 needs a full mask set and cannot be a metal-only fix. The
+block has no spare cells. A metal-only fix after mask release would need
+spare gates placed with the 1.0 layout, with their inputs tied, near the
+logic that is likely to change: here about 60 gates of the AO, OA, OR and
+inverter kinds that the new cone uses, within a few micrometres of the slot
+tracker's counter, since the cone's cells ended up at most 2.3 um from the
+point between the registers that they join. Spare flip-flops would also be
+needed for any change that adds state. The figures and the method are in the
+run record runs/eco1.rst.
+
 Open items
 ----------
 
@@ -650,7 +675,8 @@ Open items
 - The SRAM views are typical-only, so every timing and power figure that
   passes through them is an estimate.
 - Checks that sign-off did not apply: antenna (the kit has no antenna rules),
-  frozen (no ECO), levels (no hardened block). ASAP7 has no LVS deck, so LVS
+  frozen (release 1.0, which has no start layout; release 1.1 applies it),
+  levels (no hardened block). ASAP7 has no LVS deck, so LVS
   traces metal and vias to the cells' pins without extracting devices.
 - Three control mutants (lost resets 103, 107 and 109) survive, since no test
   within the 40 ns minimum reset can tell them apart.
