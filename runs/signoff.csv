@@ -16,3 +16,20 @@ summer_llr,setup_slack_ns,0.077731
 summer_llr,synth_cells,35750
 summer_llr,timed_endpoints,71982
 summer_llr,wire_length_um,346959
+summer_llr_eco1,bench_ingress_permille,1000
+summer_llr_eco1,bench_ingress_stall_cycles,0
+summer_llr_eco1,bench_map_cycles,256
+summer_llr_eco1,bench_peak_cycles_per_kbeat,1000
+summer_llr_eco1,cell_area_um2,6823.37
+summer_llr_eco1,core_area_um2,47123.7
+summer_llr_eco1,die_area_um2,49018
+summer_llr_eco1,excepted_endpoints,6258
+summer_llr_eco1,exceptions,48
+summer_llr_eco1,hold_slack_ns,0.01264
+summer_llr_eco1,max_delays_ns,19.2778
+summer_llr_eco1,period_ns,0.888889
+summer_llr_eco1,power_mw,63.8164
+summer_llr_eco1,setup_slack_ns,0.059452
+summer_llr_eco1,synth_cells,36386
+summer_llr_eco1,timed_endpoints,71983
+summer_llr_eco1,wire_length_um,347305
