@@ -168,3 +168,23 @@ The record of each run is the file of its name in this folder.
      - 0 router markers, 0 (sign-off routing and drc)
      - 41,473
      - 6,821 cells, 11,938 macros
+   * - eco1 (first sign-off)
+     - ced0351
+     - release-1.1 ECO to GDS and its sign-off run, SIGNOFF FAIL (electrical port_buffers, goals nets_rerouted 2,120, record not yet written)
+     - +72.5
+     - 0
+     - +12.6
+     - incremental global route only
+     - 0 router markers, 0 (sign-off routing and drc)
+     - 41,506
+     - 6,823 cells, 11,938 macros
+   * - eco1
+     - 4ed4a61
+     - make signoff from a clean checkout: 1.0 and the 1.1 ECO, SIGNOFF PASS on both
+     - +59.5
+     - 0
+     - +12.6
+     - incremental global route only
+     - 0 router markers, 0 (sign-off routing and drc)
+     - 41,506
+     - 6,823 cells, 11,938 macros
