@@ -647,7 +647,13 @@ placed 1.0 cell are unchanged, and the sign-off run of 1.1 holds them so
 ([frozen] in signoff/summer_llr_eco1.toml). The LEF and the pin table
 rebuilt from the 1.1 layout equal the committed ones, so the top level keeps
 its 1.0 abstract, pin order and SDC. The timing models, the netlist, the
-SPEF and the GDS are those of 1.1, and must replace the 1.0 ones.
+SPEF and the GDS are those of 1.1, and must replace the 1.0 ones. Read back
+and compared with block timing as for 1.0, the 1.1 models agree with the
+block within 0.4 ps on the in\_, llr\_ and apb\_ ports, and the block's own
+port arrivals moved by at most 0.6 ps from 1.0 on those ports and 2.2 ps on
+the scan ports (runs/eco1-models.rst against runs/fourth-signoff-models.rst).
+core_clk insertion is 311.6 ps late-derated at SS in 1.1, against 311.1 ps,
+so a top level balanced to 1.0 keeps its margin within half a picosecond.
 
 The change replaced the next-state logic of the 16 DROP_COUNT registers: 62
 cells of the old logic were removed, and 95 new cells were placed in the gaps
