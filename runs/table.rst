@@ -188,3 +188,13 @@ The record of each run is the file of its name in this folder.
      - 0 router markers, 0 (sign-off routing and drc)
      - 41,506
      - 6,823 cells, 11,938 macros
+   * - release-1.1
+     - 79f5e5c
+     - sign-off release bars on the 1.1 configuration, on the eco1 build, SIGNOFF PASS
+     - +59.5
+     - 0
+     - +12.6
+     - incremental global route only
+     - 0 router markers, 0 (sign-off routing and drc)
+     - 41,506
+     - 6,823 cells, 11,938 macros
