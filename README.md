@@ -75,8 +75,12 @@ loses a drop of its own cycle, which only the white-box bench checks
 (`runs/eco1.rst`); the ECO's timing repair reached 48.2 ps on the new paths,
 short of its 60 ps aim, so the block's worst setup path in 1.1 is the new
 counter; the llr_ready paths still move by about 15 ps with unrelated
-placement changes (`runs/pins-on-track.rst`); and the scan reorder cost 39 ps
-of setup slack through hold buffers on a shared net (`runs/scan-reorder.rst`).
+placement changes (`runs/pins-on-track.rst`); the scan reorder cost 39 ps
+of setup slack through hold buffers on a shared net (`runs/scan-reorder.rst`);
+the 1.0 bench passes on the 1.1 RTL, since its only DROP_COUNT write comes
+with the count at 0 (the 1.1 bench tells them apart); and CI took 1,472 s in
+a fresh clone, above its 20-minute aim, with the two function-check lanes as
+the long pole.
 
 ## Targets and results
 
