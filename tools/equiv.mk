@@ -3,6 +3,9 @@
 EQUIV_TOOL = eqcheck
 EQUIV_WALL_S ?= 240
 EQUIV_THREADS ?= 8
+# hints of the proof, relative to its folder: the stages, or with clock gating the
+# folder of write_hints, which holds them
+EQUIV_HINTS ?= in/stages
 
 # The synthesis libraries, slow corner, macros last
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -11,7 +14,7 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, 
   $(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)/fakeram_256x64.lib
 
 # $(call equiv_stages,STAGES_DIR,OUT_DIR,SDC,RTL_FILES): the flow's synthesis, with its inner stages as hints
-equiv_stages = $(SYNTH_TOOL) tools/equiv_synth.tcl $(1) $(2) $(3) $(4)
+equiv_stages = EQUIV_SYNTH_SCRIPT=$(EQUIV_SYNTH_SCRIPT) $(SYNTH_TOOL) tools/equiv_synth.tcl $(1) $(2) $(3) $(4)
 
 # $(call equiv_reference,OUT,RTL_FILES,REMOVED_PORTS)
 equiv_reference = $(SYNTH_TOOL) ref --top summer_llr $(addprefix --lib ,$(EQUIV_LIBS)) \
@@ -37,7 +40,7 @@ equiv_job = { \
   echo "clock: $(call equiv_list,$(3))"; \
   echo "control_rule: off"; \
   echo "constants: {$(subst =,: ,$(subst $(equiv_space),$(equiv_comma) ,$(strip $(4))))}"; \
-  echo "hints: ['in/stages']"; \
+  echo "hints: ['$(EQUIV_HINTS)']"; \
   echo "report_json: 'out/$(5).json'"; \
   echo "log_file: 'out/$(5).log'"; \
   echo "threads: $(EQUIV_THREADS)"; \

@@ -9,4 +9,9 @@ proc synthesize {args} {
   synthesize_flow {*}$args -stages $::stages_dir
 }
 
-source [file join [file dirname [info script]] synth.tcl]
+# EQUIV_SYNTH_SCRIPT names a variant's script (release 1.2: tools/synth_r12.tcl)
+set script [file join [file dirname [info script]] synth.tcl]
+if {[info exists ::env(EQUIV_SYNTH_SCRIPT)] && $::env(EQUIV_SYNTH_SCRIPT) ne ""} {
+  set script $::env(EQUIV_SYNTH_SCRIPT)
+}
+source $script
