@@ -192,3 +192,4 @@ signoff:
 include flow/views.mk
 -include tests/ir.mk
 include eco/eco.mk
+include r12/r12.mk

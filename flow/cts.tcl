@@ -87,6 +87,7 @@ foreach {inst net} $macro_clocks {
     -buffer_name macro_clock_buffer -net_name macro_clock
   puts [format "CTS macro %s clock from %s" [$inst getName] [$branch getName]]
 }
+flow_hook macro_clocks
 
 # A clock port that still drives several registers with no tree between (the OCC's
 # own flops on core_clk and ch_clk, the OCC control bits on scan_clk) gets a buffer

@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+flow_hook hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set locked {}
 foreach {name master} $standing {

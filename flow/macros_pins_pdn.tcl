@@ -3,6 +3,7 @@ load_stage $build_dir/1_floorplan.odb
 
 source $flow_dir/macros.tcl
 source $flow_dir/pins.tcl
+flow_hook after_pins
 source $flow_dir/pdn.tcl
 
 write_db $build_dir/2_macros.odb

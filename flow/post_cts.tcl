@@ -27,6 +27,8 @@ foreach bterm [$block getBTerms] {
 # slew and load first, then setup and hold in every mode at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+flow_hook before_hold_repair
+flow_hook hold_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -18,7 +18,8 @@ write_db $build_dir/9_global_route.odb
 # repair on the global routes, then route the changed nets again
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+flow_hook hold_cells
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose

@@ -217,6 +217,7 @@ foreach {domain pattern first count} $scan_domains {
   set leaf_items {}
   dict for {leaf centre} $centres { lappend leaf_items [list $leaf $centre] }
   set leaf_order [improve_path [nearest_order $leaf_items $start] $centres]
+  flow_hook leaf_order
 
   set order {}
   set here $start

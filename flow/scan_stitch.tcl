@@ -107,6 +107,7 @@ foreach {domain pattern first count} $scan_domains {
   }
 }
 close $chain_file
+flow_hook after_stitch
 
 write_db $build_dir/5_stitch.odb
 write_def $build_dir/5_stitch.def

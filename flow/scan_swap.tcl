@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "SCAN swapped $swapped flops, kept $kept plain by exclusion"
+flow_hook after_swap
 global_connect
 
 write_db $build_dir/3_swap.odb

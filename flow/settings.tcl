@@ -118,6 +118,8 @@ set modes {func shift capture}
 set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 5
 set hold_margin 10
+# hold margin of the repair on global routes; the routed stage repairs to hold_margin
+set route_hold_margin $hold_margin
 
 # routing
 set route_adjustment 0.25
@@ -167,4 +169,13 @@ proc reread_constraints {} {
     set_propagated_clock [all_clocks]
   }
   set_mode [lindex $modes 0]
+}
+
+# A flow variant (release 1.2: flow/r12/settings.tcl) sets its own values after these
+# and defines hook_NAME procedures, which the stages call at fixed points.
+proc flow_hook {name} {
+  if {[llength [info procs ::hook_$name]]} { ::hook_$name }
+}
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $::env(FLOW_VARIANT)
 }
