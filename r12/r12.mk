@@ -123,7 +123,7 @@ r12-hold-check-cases:
 R12_RECORD_LABEL ?= release 1.2
 r12-breakdown: $(R12_BUILD)/final.def
 	python3 scripts/breakdown.py $(R12_BUILD)/final.def --power $(R12_SIGNOFF)/power/instances.tsv \
-	  --config signoff/summer_llr.limits.toml --label "$(R12_RECORD_LABEL)" --out runs/r12-breakdown.rst
+	  --config signoff/summer_llr.limits.toml --label "$(R12_RECORD_LABEL), run r12-first-signoff" --out runs/breakdown-1.2.rst
 
 r12-spare-list: $(R12_BUILD)/final.def
 	python3 scripts/spare_list.py $(R12_BUILD)/final.def doc/spares.rst --label "$(R12_RECORD_LABEL)"

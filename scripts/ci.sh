@@ -4,14 +4,17 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Cores, 15 in all. The sign-off function checks are the longest steps: those
-# of release 1.0 take 6 and those of the release-1.1 ECO on its patched copy 5,
-# throughout. The flow takes 2 while the bench and the own simulations take 2.
-# Then the early sign-off run takes 3 and the other checks of the placed design 1.
-signoff_jobs=6
-eco_signoff_jobs=5
+# of release 1.0 take 7 and those of release 1.2 on its patched copy 6,
+# throughout. Release 1.1 has the RTL of 1.2 and a bench that 1.2's patch only
+# extends, so its function checks are left to make signoff; CI runs its bench in
+# the simulator. The flows take 2 while the benches and the own simulations take
+# 2. Then the early sign-off run takes 2 and the other checks of the placed
+# designs 1 each.
+signoff_jobs=7
+r12_signoff_jobs=6
 bench_jobs=2
 export FLOW_THREADS=2
-early_jobs=3
+early_jobs=2
 export EQUIV_THREADS=1
 
 log_dir=build/ci
@@ -53,18 +56,20 @@ step signoff-function signoff_step signoff/summer_llr.toml build/signoff/ci-func
     --only lock,design,bench,mutants,coverage -j "$signoff_jobs" &
 signoff_pid=$!
 
-# the same on release 1.1, the patched copy of the sources
-eco_function() {
-    make eco1-sources && signoff_step signoff/summer_llr_eco1.toml build/signoff/ci-eco1-function \
-        --only lock,design,bench,mutants,coverage -j "$eco_signoff_jobs"
+# the same on release 1.2, the patched copy of the sources
+r12_function() {
+    make r12-sources && signoff_step signoff/summer_llr_r12.toml build/signoff/ci-r12-function \
+        --only lock,design,bench,mutants,coverage -j "$r12_signoff_jobs"
 }
-step eco1-signoff-function eco_function &
-eco_signoff_pid=$!
+step r12-signoff-function r12_function &
+r12_signoff_pid=$!
 
 # function: the bench in both simulators, the own simulations
 function_group() {
     step bench make -k -j "$bench_jobs" bench-sim bench-verilator-extra BENCH_BUILD_JOBS=1
     step eco1-bench make -k -j "$bench_jobs" eco1-bench-sim
+    step r12-bench make -k -j "$bench_jobs" r12-bench-sim
+    step r12-hold-check-cases make r12-hold-check-cases
     step sram-wrapper sh tests/sram/run.sh tb/models build/ci/sram
     step occ-sim make occ-sim
     step xcheck make xcheck
@@ -75,8 +80,9 @@ function_group() {
 function_group &
 function_pid=$!
 
-# layout through placement
+# layouts through placement
 step flow make ci-flow place
+step r12-flow make r12-place
 lost=()
 wait "$function_pid" || lost+=("function-group, ended early")
 
@@ -90,7 +96,9 @@ step vt-check make vt-check
 step equiv make equiv
 step scan-sim make scan-sim
 step equiv-scan-cases make equiv-scan-cases
-wait "$early_pid" "$signoff_pid" "$eco_signoff_pid"
+step r12-equiv make r12-equiv R12_EQUIV_DESIGN=build/r12/6_placed.odb
+step r12-floorplan-check make r12-floorplan-check R12_LAYOUT=build/r12/6_placed.def
+wait "$early_pid" "$signoff_pid" "$r12_signoff_pid"
 
 passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)
 failures=($(grep -l '^FAIL' "$log_dir"/*.result | xargs -r -n 1 basename | sed 's/\.result$//'))

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Sign-off from a clean build: release 1.0 to GDS with the sign-off command and
-# the project's own checks, then the release-1.1 ECO on that layout with its own
-# sign-off configuration and the same checks. Every step runs; any miss fails.
+# the project's own checks, the release-1.1 ECO on that layout with its own
+# sign-off configuration and the same checks, and release 1.2, laid out afresh
+# beside 1.0, with its own. Every step runs; any miss fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,8 +12,10 @@ cd "$(dirname "$0")/.."
 # the own checks of 1.0.
 jobs=${SIGNOFF_JOBS:-7}
 eco_jobs=${SIGNOFF_ECO_JOBS:-8}
+r12_jobs=${SIGNOFF_R12_JOBS:-8}
 out=build/signoff/summer_llr
 eco_out=build/signoff/summer_llr_eco1
+r12_out=build/signoff/summer_llr_r12
 log_dir=build/signoff-steps
 mkdir -p "$log_dir"
 rm -f "$log_dir"/*.result
@@ -49,9 +52,14 @@ signoff_verdict() {
     tail -1 "$verdict" | grep -q '^SIGNOFF PASS'
 }
 
-step layout make flow-final
-# the abstract and pin table first, since sign-off compares them with the committed copies
+# the two fresh layouts side by side, each on the flow's 8 threads
+step layout make flow-final &
+layout_10=$!
+step r12-layout make r12-flow
+wait "$layout_10"
+# the abstracts and pin tables first, since sign-off compares them with the committed copies
 step views-abstract make views-abstract
+step r12-views-abstract make r12-views-abstract
 
 # release 1.0: the own checks on the final layout with the sign-off extraction
 checks_10() {
@@ -86,6 +94,24 @@ checks_11() {
     step eco1-lef-check-cases make eco1-lef-check-cases
 }
 
+# release 1.2: the same, on its own layout and hooks, with the hold cell count
+checks_12() {
+    rm -f build/r12/reports/clock_check.rpt
+    step r12-clock-check make r12-clock-check CLOCK_CHECK_SPEF="$PWD/$r12_out/parasitics"
+    step r12-hold-check make r12-hold-check
+    step r12-scan-sim make r12-scan-sim
+    step r12-equiv make r12-equiv
+    step r12-occ-sim make r12-occ-sim
+    step r12-xcheck make r12-xcheck
+    step r12-vt-check make r12-vt-check
+    step r12-floorplan-check make r12-floorplan-check
+    step r12-ir-check make r12-ir-check R12_SIGNOFF="$r12_out"
+    step r12-worst-paths make r12-worst-paths R12_SIGNOFF="$r12_out"
+    step r12-views make r12-views VIEWS_PARASITICS=signoff R12_SIGNOFF="$r12_out"
+    step r12-lef-check-cases make r12-lef-check-cases
+    step r12-bench make -k -j 4 r12-bench
+}
+
 # the 1.0 sign-off run beside the ECO stage on the 1.0 database
 step signoff signoff_verdict signoff/summer_llr.toml "$out" "$jobs" &
 signoff_10=$!
@@ -97,10 +123,16 @@ wait "$signoff_10"
 checks_10 &
 checks_10_pid=$!
 step eco1-signoff signoff_verdict signoff/summer_llr_eco1.toml "$eco_out" "$eco_jobs"
-checks_11
 wait "$checks_10_pid"
 
-for config in summer_llr summer_llr_eco1; do
+# then the 1.2 sign-off run beside the own checks of 1.1
+checks_11 &
+checks_11_pid=$!
+step r12-signoff signoff_verdict signoff/summer_llr_r12.toml "$r12_out" "$r12_jobs"
+wait "$checks_11_pid"
+checks_12
+
+for config in summer_llr summer_llr_eco1 summer_llr_r12; do
     [ -f "$log_dir/verdict-$config.txt" ] && echo "$config: $(tail -1 "$log_dir/verdict-$config.txt")"
 done
 passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)
