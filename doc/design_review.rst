@@ -6,7 +6,8 @@ and found the faults R1 to R13, and a second reading of the plan found S1 to
 S4. The review of the implementation changes (the stock clock tree in place of
 the scripted spine, and the power mesh on M8 and M9 with its assumed bumps)
 found R14 to R16, and the review of the release-1.1 change (DROP_COUNT cleared
-by a write) found R17. Each row gives the failing case, its severity (S for wrong data, a missed
+by a write) found R17. The review of the release-1.2 clock structure, made from
+the requirements and the plan alone, found R18 to R24. Each row gives the failing case, its severity (S for wrong data, a missed
 target or a blocked hand-off, M for a budget or closure risk), the fix that the
 plan specifies for the design, the run that covers it, and that run's outcome
 where it has been run. Bench runs are named as the testbench names them, and
@@ -274,6 +275,96 @@ sign-off checks by their group in the sign-off command.
        reset's release stepped across a write (run eco1)
      - Passed. Only the white-box build checks the exact cycle; sign-off's
        ports-only bench passes a design that loses the same-cycle drop
+
+   * - R18
+     - S
+     - Release 1.2 changes the clock structure, but the plan's measured
+       insertion, skew and port-arrival figures were those of 1.0, whose
+       latest sink was a bank SRAM that 1.2 moves.
+     - The plan gives the 1.2 figures beside the 1.0 ones, from the clock
+       check and sign-off's clocks check on the 1.2 layout.
+     - make r12-clock-check and sign-off's clocks check (run
+       r12-first-signoff)
+     - Passed (run r12-first-signoff): clock check 314.6 ps late-derated and
+       42.5 ps of skew at SS; the port registers' mean arrival moved by at
+       most 9.3 ps; sign-off's clocks check 27 of 27
+   * - R19
+     - M
+     - The inferred gates add a stage to the gated paths. If the tree is
+       balanced through them, insertion grows; if not, skew does. With RVT
+       gates the routed tree reached 353.1 ps late-derated at SS.
+     - The tree builder balances gated branches against the rest. Every
+       clock gate, the lane gates too, takes SLVT.
+     - make r12-clock-check at SS, TT and FF in func and capture (run
+       r12-trials, run r12-first-signoff)
+     - Passed with SLVT gates: 314.6 ps late-derated. With RVT gates a trial
+       reached 353.1 ps and failed (run r12-trials)
+   * - R20
+     - M
+     - Spare flops hang on the core clock's root net. Left unbalanced they
+       are early sinks that break skew; balanced, the tree builds branches
+       to them across the die.
+     - The tree builder takes them in as sinks, and the clock check counts
+       them among the sinks. They are on no scan chain and outside the
+       scan counts.
+     - make r12-clock-check (8,192 sinks with the spares), make
+       r12-scan-sim, make r12-floorplan-check (run r12-first-signoff)
+     - Passed: 8,192 sinks with the spares, skew 42.5 ps; scan-sim flushes
+       9,707 flops on 16 chains; the chain list agrees with the layout
+   * - R21
+     - M
+     - Registers whose enable holds llr_ready or a port signal get an
+       inferred gate, so the port path ends at the gate's enable pin, whose
+       required time is earlier by the gate's subtree, and the port register
+       is clocked a gate later than ungated ones.
+     - Sign-off times the gates' enable pins and holds every port register
+       within 5% of the period of its clock's mean arrival. A gated port
+       register that broke either would be left out of gating by name.
+     - Sign-off's slack, clocks and exceptions checks in func and capture
+       at SS, TT and FF (run r12-first-signoff)
+     - Passed: setup +102.1 ps worst, llr_ready into the south mapper's
+       output register +104.6 ps; clocks and exceptions checks pass
+   * - R22
+     - M
+     - The inferred gates' enable and test-enable pins must meet the gates'
+       setup and hold, or a gate can clip or pass a pulse. Their test enable
+       is the flops' scan enable, which must settle before the first capture
+       pulse.
+     - Sign-off times the gating checks of every gate. The test enable is
+       the same net as the flops' SE, so it has their budget: scan_en falls
+       at least four PLL edges before the first capture pulse (section
+       Clocks and modes).
+     - Sign-off's slack check in func and capture; make r12-equiv proves
+       the gated netlist against the RTL with scan_en 0; make r12-scan-sim
+       shifts every chain through the gates with SE high
+     - Passed: sign-off's slack check 57 of 57, r12-equiv and r12-scan-sim
+       pass. The test enable's fall before the first capture pulse is argued
+       from the flops' SE budget, not simulated on the netlist
+   * - R23
+     - M
+     - The bank SRAM clock has no window against the lane registers, and
+       its views are typical-only, so hold at SS and FF rests on a
+       typical figure.
+     - The SRAM's buffer hangs on its lane gate's output, so the SRAM skips
+       the two tree levels below the gate. Hold at the SRAM inputs is held
+       to the 10 ps goal at FF by repair, and sign-off times it at SS, TT
+       and FF with the 10% derate on the SRAM cells.
+     - Sign-off's slack check at FF; make r12-hold-check counts the SRAM
+       hold cells (run r12-first-signoff)
+     - Passed at sign-off: hold +12.3 ps worst (FF). 469 hold cells still sit
+       at SRAM inputs, part of the 1,542 that fail make r12-hold-check
+   * - R24
+     - M
+     - The scan reorder sorts leaves by arrival in shift mode at FF only,
+       and each step is a tour of the L, so chains cross the die.
+     - Hold is signed off at SS and FF in shift. Chains are cut to the
+       stitched lengths, and the rule that no chain ends on a synchronizer's
+       first stage is applied after the reorder as before. The longer hops
+       get their slew repair like any net.
+     - Sign-off's slack and crossings checks in shift; make r12-scan-sim;
+       make r12-floorplan-check (chain list against the layout)
+     - Passed: shift hold and crossings at sign-off, r12-scan-sim, and the
+       chain list against the layout
 
 A row counts as covered once its runs have passed, and the run records hold
 the figures. Later changes of the architecture get the same review before they

@@ -587,6 +587,38 @@ register leaf buffer, so that the 25 fF pin does not slow that leaf's edges.
 A clock port that still drives several registers directly (the OCCs' own
 flops) gets one buffer in front of them.
 
+From release 1.2 the clock network has three more parts, and the trees are
+built as above around them.
+
+- Synthesis turns every register enable shared by 16 bits or more into an
+  integrated clock gate (ICGx1), about 340 of them, in the mapper halves,
+  the ingress FIFO, the scheduler, the aligner, the APB bridge and the core
+  registers. The lane registers are left out, since they already sit behind
+  their lane gate, and a second gate in series would make them the latest
+  sinks. Synthesis ties each inferred gate's SE low, and the flow joins it to
+  the flops' scan enable (scan_en AND test_mode), so that every gated register
+  shifts and scan_en is still ignored in mission mode.
+- Each bank SRAM's clock buffer hangs on its lane gate's output and sits beside
+  the gate, as an SLVT BUFx24 that drives the long wire to the SRAM's clock pin
+  itself. By the 1.0 rule the buffer hung level with a register leaf, at the
+  SRAM's pin behind a long wire, and the SRAM came last of all sinks, 30 to 40
+  ps after the lane registers that launch into it, against its 50 ps hold. Now
+  it skips the two tree levels below the gate. Every clock gate, the lane gates
+  and the inferred ones, takes SLVT (ICGx1), since each sits on the insertion
+  path of its registers.
+- The spare flip-flops (section Area and power budget) hang on the core clock's
+  root net, ahead of every gate, and the tree builder takes them in as sinks.
+
+The table SRAM keeps the 1.0 rule. The insertion and skew budgets are
+unchanged, and the SRAM clock pins count in both as before. The tree builder
+balances the gated branches against the rest of the tree, so the gate's delay
+comes out of the insertion's spare, and with SLVT gates it fits: on the 1.2
+layout (run r12-first-signoff) the latest core_clk sink is a lane register,
+292.0 ps after the core_clk pin at SS on the mean and 314.6 ps late-derated,
+skew is 42.5 ps on core_clk and 5.0 ps on ch_clk, and the earliest core_clk
+sink is bank 4's SRAM. With RVT gates a trial layout reached 353.1 ps (run
+r12-trials). The figures below are those of 1.0.
+
 The first plan had a scripted spine on M6 and M7 from OCC A along both legs.
 The spine trial built it (run spine-trial): one driver over about 300 um of
 trunk gave 462 ps of insertion and 296 ps of skew, while the stock tree met
@@ -737,6 +769,16 @@ stage of ``make place`` at commit 262e8fc.
      - scan_clk
      - The four OCC control bits (occ_ctrl)
      - 4
+
+From release 1.2 the leaves behind the inferred clock gates differ in arrival
+by up to a gate's delay, and a shift hop into a later leaf needs hold cells.
+The reorder therefore times each leaf by the hold check at one of its flops'
+scan inputs in shift mode at the fast corner, sorts the leaves into 8 ps steps
+and visits the steps latest first, each step along the short path between its
+leaf centres. No hop then goes to a leaf more than a step later, and the
+longer hops cost nothing, since shift setup has the whole scan_clk period. The
+spare flip-flops of release 1.2 are on no chain (*Summer-LLR integration
+notes*, section Release 1.2).
 
 Chain 15 stands in the RTL, with its bit order given in the interface
 specification, section Test. Its four flops shift while test_mode and scan_en
@@ -1074,6 +1116,80 @@ is what shows that the short waits behind column reads do not eat it.
 Other targets of the specification: setup at SS, 0.63 V, 100 C with 5% OCV in
 all three modes, hold at SS and FF, SLVT at most 25% of cells (1.2% on the
 routed layout of run fourth-signoff), and 52% starting utilization.
+
+Area and power budget
+---------------------
+
+Release 1.2 keeps the function of 1.1 and gives back what the 1.0 closure
+spent. Its budget starts from the breakdown of the 1.1 layout (run
+r12-measure, runs/breakdown-1.1.rst) and sets the goals of its sign-off
+configuration: power at most 60.6 mW at TT on the workload (5% below 1.1),
+cell area at most 6,823.4 um2 with the spare cells counted (1.1's area, taps
+left out as sign-off counts them), setup slack at least 50 ps and hold slack at
+least 10 ps at sign-off, and at most 1,000 hold cells (``make r12-hold-check``).
+
+Of 1.1's 63.8 mW, 41.3 mW is the SRAMs', 16.5 of it the fixed figure that the
+limits give them, and the rest mostly their clock pins, which run whenever the
+lanes are busy. Leakage of the standard cells is 0.02 mW at TT, so Vt choice
+saves nothing here. What the layout can recover is the clock-pin power of
+registers that hold their value (12.6 mW of internal power in the flops) and
+the switching of the clock leaves (3.7 mW). Clock gates from synthesis take
+both, on every enable of 16 bits or more outside the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - 1.1 (run eco1)
+     - 1.2 goal
+     - 1.2 (run r12-first-signoff)
+   * - Power at TT on the workload
+     - 63.8 mW
+     - at most 60.6 mW
+     - 57.8 mW
+   * - of it clock network, registers, combinational
+     - 5.50, 13.14, 3.90 mW
+     -
+     - 5.13, 8.30, 3.15 mW
+   * - of it SRAMs (fixed share 16.5 mW)
+     - 41.26 mW
+     -
+     - 41.26 mW
+   * - Cell area, taps left out
+     - 6,823.4 um2
+     - at most 6,823.4 um2
+     - 6,204.0 um2
+   * - of it logic, registers, clock cells
+     - 2,735.0, 3,559.6, 80.6 um2
+     -
+     - 2,065.1, 3,546.1, 230.2 um2
+   * - of it hold cells, repair buffers, spares
+     - 200.8, 247.4, 0 um2
+     -
+     - 120.2, 195.5, 46.9 um2
+   * - Hold cells
+     - 2,418
+     - at most 1,000
+     - 1,542 (missed)
+   * - Setup and hold slack at sign-off
+     - +59.5 and +12.6 ps
+     - at least +50 and +10 ps
+     - +102.1 and +12.3 ps
+
+The groups are those of scripts/breakdown.py, whose clock network holds every
+cell between a clock port and a register or SRAM clock pin, the inferred gates
+too. The registers' internal power fell from 12.55 to 7.87 mW, and the mapper
+halves from 2.47 to 0.85 mW each, since 1,536 of their register bits each
+now sit behind gates. The slot tracker (3.58 mW) got no gate,
+because synthesis found its enables too late, and is the largest register
+group left. The clock network gained the gates (2.27 mW of internal power)
+and lost more in leaf switching. Logic shrank by 670 um2, since each gate
+takes the place of its registers' enable multiplexers, and the gates and
+their leaves add 150 um2 of clock cells. The 1,542 hold cells break down as
+about 470 at SRAM inputs, 350 on short paths between domains that share
+scan_clk in shift mode, 600 in the input ports' chains (for capture mode,
+where the inputs count from scan_clk's mean arrival) and 110 on shift hops.
+What was tried against each is in runs/r12-trials.rst.
 
 Sizing with LANES
 -----------------

@@ -198,3 +198,33 @@ The record of each run is the file of its name in this folder.
      - 0 router markers, 0 (sign-off routing and drc)
      - 41,506
      - 6,823 cells, 11,938 macros
+   * - r12-measure
+     - 4ed4a61 (run eco1's layout and power table)
+     - breakdown of the 1.1 layout: power by group and kind, area by kind, Vt mix, hold cells by class
+     -
+     -
+     -
+     -
+     -
+     - 41,506
+     - 6,823 cells, 11,938 macros
+   * - r12-trials
+     - flow variant of 73a04e4 and its trial settings
+     - release 1.2 from the 1.1 RTL through every stage, about a dozen trials of hold, SRAM clock and scan order
+     - +89.1 to +107.3 (flow, extracted)
+     - 0
+     - +12.2 to +12.8 (flow)
+     - no overflow
+     - 0 router markers (flow)
+     - 36,400 to 37,000
+     - 6,190 to 6,240 cells
+   * - r12-first-signoff
+     - 73a04e4
+     - release 1.2 to GDS and its sign-off run, SIGNOFF PASS with every goal; 1,542 hold cells against 1,000
+     - +102.1
+     - 0
+     - +12.3
+     - no overflow
+     - 0 router markers, 0 (sign-off routing and drc)
+     - 36,439
+     - 6,204 cells, 11,938 macros

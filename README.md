@@ -10,106 +10,115 @@ table. It is one flat ASAP7 block at 1.125 GHz with eight 256x128 accumulator
 SRAMs and one 256x64 table SRAM, signed off in functional, scan shift and
 at-speed capture modes.
 
-<img src="doc/images/final.png" alt="Routed layout" width="480">
 
-The routed layout of commit 770a3a1 (`make final-picture`, run
-fourth-signoff): the L outline with the decoder's notch in the northeast, the
-west-leg banks in the northwest, the south-leg banks in the southeast, the
-table SRAM near the inner corner with the LLR control box beside it, the
-standard cells in grey and the clock nets in colour. Fill cells and signal
-wires are hidden. The 1.1 layout differs only in the 157 cells that its ECO
-removed and added beside the slot tracker's counter, which do not show at this
-scale.
+<img src="doc/images/final-1.2.png" alt="Routed layout of release 1.2" width="480">
+
+The routed layout of release 1.2 (`make r12-flow` at commit 73a04e4, run
+r12-first-signoff): the L outline of 1.0 with the decoder's notch in the
+northeast, the west-leg banks in the northwest, the south-leg banks in the
+southeast and the table SRAM near the inner corner, the standard cells in grey
+and the clock nets in colour. The small groups in the open areas of the L are
+the spare-cell clusters. Fill cells and signal wires are hidden. The 1.0
+picture is `doc/images/final.png`.
 
 ## Status
 
-Two releases stand side by side. Release 1.0 is commit 770a3a1, signed off by
-`signoff run --release` with nothing open (`runs/release-1.0.rst`) and by a
-clean-checkout `make signoff` (`runs/fourth-signoff.rst`). Release 1.1 adds
-one function, a write to DROP_COUNT clears it, made as an ECO on the routed
-1.0 database (`runs/eco1.rst`): the 1.0 sources and scripts are unchanged, so
-make still rebuilds the 1.0 layout, and the change lives in `eco/` (patches
-to the RTL and bench, applied to a copy) with its own sign-off configuration,
-`signoff/summer_llr_eco1.toml`.
+Three releases stand side by side, each built from committed files by `make`.
 
-`make signoff` from a clean checkout of commit 4ed4a61, on an empty build
-link, rebuilt 1.0 to GDS, applied the ECO and signed off both: `SIGNOFF PASS
-summer_llr: 29 passed` and `SIGNOFF PASS summer_llr_eco1: 30 passed`, with
-all 28 steps passing, the own checks of both releases among them (run eco1,
-`runs/eco1.rst`). It ran with SIGNOFF_RECORD=1 to write the 1.1 figures to
-`runs/signoff.csv` for the first time, so its record checks had nothing to
-compare. Release 1.1 is commit 79f5e5c, which adds only those figures:
-`signoff run --release` on its configuration gives `SIGNOFF PASS
-summer_llr_eco1: 31 passed` with nothing open, its record check among them
-(`runs/release-1.1.rst`). Later commits change only documents and records.
-`signoff/pending` is empty, and the bench has no pending rows.
+- **Release 1.0** is commit 770a3a1, signed off by `signoff run --release`
+  with nothing open (`runs/release-1.0.rst`) and by a clean-checkout `make
+  signoff` (`runs/fourth-signoff.rst`).
+- **Release 1.1** adds one function, a write to DROP_COUNT clears it, as an
+  ECO on the routed 1.0 database (`eco/`, `signoff/summer_llr_eco1.toml`).
+  It is commit 79f5e5c, signed off by `signoff run --release`
+  (`runs/release-1.1.rst`) and by a clean-checkout `make signoff` of 4ed4a61
+  together with 1.0 (`runs/eco1.rst`).
+- **Release 1.2** has exactly the 1.1 function, laid out afresh by a variant
+  of the flow (`r12/r12.mk`, `flow/r12/`, `tools/synth_r12.tcl`,
+  `signoff/summer_llr_r12.toml`) to give back what the 1.0 closure spent, with
+  clock gates from synthesis, hold delay on the input ports' nets, the bank
+  SRAMs' clocks off their lane gates, and 28 clusters of spare cells for
+  metal-only fixes. Its sign-off run (run r12-first-signoff, `signoff run
+  signoff/summer_llr_r12.toml` on the layout of commit 73a04e4) gives
+  `SIGNOFF PASS summer_llr_r12: 30 passed`. Power fell from 63.8 to 57.8 mW, cell area from 6,823.4
+  to 6,204.0 um2 with the spares, setup slack is +102.1 ps and hold slack
+  +12.3 ps, so every goal of its configuration is met. The own check of hold
+  cells is not: 1,542 hold cells stand against the limit of 1,000 (2,418 in
+  1.1), after the attempts in `runs/r12-trials.rst`. **Release 1.2 is
+  therefore not released**, and `signoff run --release` was not run on it.
 
-Between 770a3a1 and the 1.1 work, four files beyond documents and records
-changed: `scripts/ci.sh` (CI steps in lanes on pinned core counts), `tb/tb.mk`
-and `tools/bench.mk` (each bench run a make target of its own, one simulator
-thread a run) and `scripts/worst_paths.py` (headings in its generated
-report). None of them is read by synthesis, the layout flow or the sign-off
-configuration, so none reaches the design or its layout.
+The hooks that the 1.2 variant calls were added to the 1.0 stage scripts and
+do nothing without FLOW_VARIANT. From the committed scripts, `make final` in
+a new folder rebuilt the 1.0 final DEF byte for byte, and `make eco1-final`
+on that rebuild gave the 1.1 final DEF byte for byte (run
+r12-first-signoff). The 1.2 layout came out byte for byte the same in two
+folders. A whole `make signoff` of all three releases from a clean checkout
+was not run in this session: it takes about three hours, longer than the
+time that was left, so the combined sign-off record of the three releases is
+open. `scripts/signoff.sh` holds that run, and each of its steps was run on
+its own for 1.2 (run r12-first-signoff).
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, with a list of
-changes between releases) and its review table (`doc/design_review.rst`, R1 to
-R17 and S1 to S4), the RTL (frozen at commit 6eb1b34, and locked since 1.0),
-the reference model and the self-checking testbench (13 runs, 14 in 1.1,
-100% line and branch coverage, 30 of 30 mutants and 17 of 20 in control logic
-caught), the OCC, four-state and scan shift simulations, the equivalence
-proofs of the placed and the final netlist, constraints for the three modes,
-the L-shaped floorplan with every pin on track inside the L, scan with chains
-restitched by clock leaf, the clock trees, routing with no router marker,
-fill, the timing ECO stage, the power mesh and the block's IR share, the GDS
-and the hand-off views with their checks, the integration notes
-(`doc/integration.rst`), and the 1.1 functional ECO with its sign-off.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review
+table (`doc/design_review.rst`, R1 to R24 and S1 to S4, R18 to R24 from the
+review of the 1.2 clock structure), the RTL (frozen at commit 6eb1b34, locked
+since 1.0, with the 1.1 patch locked too), the reference model and the
+self-checking testbench (13 runs, 14 in 1.1 and 15 in 1.2, whose patch adds a
+clear meeting a drop at 65,535), the OCC, four-state and scan shift
+simulations, the equivalence proofs of the placed and the final netlists (1.2
+with the clock-gating hints), constraints for the three modes (unchanged in
+1.2), the L-shaped floorplan with every pin on track, scan with chains
+restitched by clock leaf (by arrival in 1.2), the clock trees, routing with no
+router marker, fill, the timing ECO stage, the power mesh and the block's IR
+share, the GDS and the hand-off views with their checks, the integration
+notes (`doc/integration.rst`, with the use of the spare cells), the 1.1
+functional ECO, and the 1.2 layout with its breakdown of area and power
+(`runs/r12-measure.rst`, `runs/breakdown-1.1.rst`, `runs/breakdown-1.2.rst`)
+and budget (`doc/plan.rst`, section Area and power budget).
 
-Open, each with its reason in the integration notes or a run record: the bump
-array and the top level's 1.5% of the IR limit are our assumptions and must be
-confirmed by the top level; the timing models cannot carry some exceptions,
-which the top level keeps in its SDC; whether a top-level placer honours the
-LEF's OVERLAP shape has not been tried; the SRAM views are typical-only, so
-figures through them are estimates; three control mutants (lost resets)
-survive; sign-off's ports-only bench cannot see whether a DROP_COUNT clear
-loses a drop of its own cycle, which only the white-box bench checks
-(`runs/eco1.rst`); the ECO's timing repair reached 48.2 ps on the new paths,
-short of its 60 ps aim, so the block's worst setup path in 1.1 is the new
-counter; the llr_ready paths still move by about 15 ps with unrelated
-placement changes (`runs/pins-on-track.rst`); the scan reorder cost 39 ps
-of setup slack through hold buffers on a shared net (`runs/scan-reorder.rst`);
-the 1.0 bench passes on the 1.1 RTL, since its only DROP_COUNT write comes
-with the count at 0 (the 1.1 bench tells them apart); and CI took 1,472 s in
-a fresh clone, above its 20-minute aim, with the two function-check lanes as
-the long pole.
+Open, each with its reason in the integration notes or a run record:
+
+- 1.2's hold cells: 1,542 against 1,000. About 470 sit at SRAM inputs, about
+  350 on short paths between domains that share scan_clk in shift mode, about
+  600 in the input ports' chains and about 110 on shift hops
+  (`runs/r12-trials.rst`).
+- The clean-checkout `make signoff` of all three releases, and with it the
+  release of 1.2.
+- The bump array and the top level's 1.5% of the IR limit are our
+  assumptions; the timing models cannot carry some exceptions; whether a
+  top-level placer honours the LEF's OVERLAP shape has not been tried; the
+  SRAM views are typical-only, so figures through them are estimates.
+- Three control mutants (lost resets) survive. Sign-off's ports-only bench
+  cannot see whether a DROP_COUNT clear loses a drop of its own cycle, and
+  its run list is full (12 runs), so the clear at 65,535 runs only in `make
+  r12-bench`, in both simulators. The 1.0 bench passes on the 1.1 RTL.
+- The llr_ready paths move by about 15 ps with unrelated placement changes
+  (`runs/pins-on-track.rst`). The slot tracker, the largest register group,
+  got no clock gate, since synthesis found its enables too late.
+- 1.1's ECO repair reached 48.2 ps on its new paths against its 60 ps aim.
 
 ## Targets and results
 
-Release 1.0 figures come from run fourth-signoff (commit 770a3a1, `make
-signoff` from a clean checkout), and release 1.1 figures from run eco1
-(commit 4ed4a61, `make signoff` from a clean checkout, which signs off both
-releases), unless the row names another run.
+Release 1.0 figures come from run fourth-signoff (commit 770a3a1), release
+1.1 figures from run eco1 (commit 4ed4a61), and release 1.2 figures from run
+r12-first-signoff (commit 73a04e4), unless the row names another run.
 
-| Target | Limit | 1.0 | 1.1 |
-|---|---|---|---|
-| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk | +77.7 ps worst (func and capture), TNS 0 | +59.5 ps worst (func and capture, the new DROP_COUNT increment), TNS 0 |
-| Hold, all modes, SS and FF | 0 ps | +12.6 ps worst (FF) | +12.6 ps worst (FF) |
-| core_clk insertion through OCC A, func and capture | 350 ps | 311.1 ps late-derated at SS (290.8 ps mean), 38.9 ps to spare | 311.6 ps late-derated at SS (291.3 ps mean), 38.4 ps to spare |
-| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps at SS |
-| Port registers from their mean clock arrival | 5% of the period | 5.7 ps at most | 5.7 ps at most |
-| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% (8.91 mV) VDD, 1.08% VSS at 63.8 mW | 1.27% (8.91 mV) VDD, 1.08% VSS at 63.8 mW |
-| SLVT share | 25% of cells | 1.2% (477 of 41,473) | 1.1% (474 of 41,506) |
-| Starting utilization | 52% | 52.9% placed | unchanged placement |
-| Outline | die area at most 49,100 um2 | 49,018 um2, the L in a 221.4 um square | unchanged |
-| Size | about 48,000 cells (estimate) | 35,750 at synthesis, 41,473 routed, plus 9 SRAMs | 36,386 at synthesis, 41,506 routed, plus 9 SRAMs |
-| ECO size | goals of the 1.1 configuration | | 95 cells added, 62 removed, 0 moved, 210 nets rerouted |
-| Router markers, DRC | none | 0, 0 | 0, 0 |
-| Ingress stalls, workload | 0 | 0 | 0 |
-| Ingress rate, workload | 1,000 beats per 1,000 ch_clk cycles | 1,000 | 1,000 |
-| Peak issue | 1,200 core cycles per 1,000 beats | 1,000 | 1,000 |
-| Codeword map time | 256 core cycles | 256 | 256 |
-| Update latency, no contention | 8 core cycles | 6 (5 for a first read), `make bench` at commit b1f54b4 | 6 (5), `make eco1-bench` |
-| OCC pulses | as programmed, none under half a period | exact; first pulse on PLL edge 4; narrowest phase 444.4 ps (core), 625.0 ps (ch) | as 1.0 (the OCC RTL is not patched) |
-| CI time | about 20 minutes | 644 s, 15 steps (run ci-time, commit c244ef0) | 1,472 s, 17 steps, both releases (fresh clone of 527a396, beside an 8-core sign-off run for its first 7 minutes) |
+| Target | Limit | 1.0 | 1.1 | 1.2 |
+|---|---|---|---|---|
+| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk; 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.1 ps, TNS 0 |
+| Hold, all modes, SS and FF | 0 ps; 1.2 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) |
+| Power, TT, workload | 1.2 goal 60.6 mW | 63.8 mW | 63.8 mW | 57.8 mW |
+| Cell area (taps left out) | 1.2 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,204.0 um2, 46.9 of it spares |
+| Hold cells | 1.2 limit 1,000 | 2,418 | 2,418 | 1,542 (open) |
+| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (0.9%) |
+| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 314.6 ps late-derated at SS (292.0 ps mean) ps |
+| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 42.5 ps, 5.0 ps at SS |
+| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.36% VDD, 1.38% VSS at 57.8 mW |
+| SLVT share | 25% of cells | 1.2% | 1.1% | 3.9% (1,425 of 36,439) |
+| Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) |
+| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 36,439 routed |
+| Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 |
+| Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same |
+| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | CI_TIME |
 
 ## Building and testing
 
@@ -119,28 +128,29 @@ The test command, which CI runs from a fresh clone, is
 
 It runs, side by side on pinned core counts, the sign-off command's function
 checks (lock, design, bench, coverage, mutants) of release 1.0 and of release
-1.1 on its patched copy, the testbench runs in both simulators and the 1.1
-bench in the simulator, the own simulations and check cases, and the flow through
-placement, then the checks of the placed design, the equivalence proof, the
-scan shift simulation and the early sign-off run. It ends with a line `ci: N
-passed, N failed`.
+1.2 on its patched copy, the testbench runs in both simulators, the 1.1 and
+1.2 benches in the simulator, the own simulations and check cases, and the
+1.0 and 1.2 flows through placement, then the checks of the placed designs,
+the equivalence proofs, the scan shift simulation and the early sign-off run.
+It ends with a line `ci: N passed, N failed`. CI leaves out the sign-off
+function checks of 1.1, since 1.1 has the RTL of 1.2 and a bench that the
+1.2 patch only extends; `make signoff` runs them.
 
 | Command | What it does |
 |---|---|
-| `make synth` | synthesis at the slow corner |
-| `make place` | floorplan, macros, pins, grid, scan swap, placement, stitching |
-| `make flow-final` | clock trees, scan restitching by clock leaf, routing, fill, ECO, GDS, picture and clock check |
-| `make signoff` | everything above, the sign-off command and the own checks on the final layout, then the hand-off views; then the same for release 1.1 |
-| `make eco1-flow` | release 1.1: the patched copy, its synthesis, the ECO on build/flow/final.odb, repair on sign-off's extraction, GDS, picture and clock check, in build/eco1 |
-| `make eco1-bench eco1-equiv eco1-scan-sim` | release 1.1: the bench with the drop_clear run, and the own checks on its layout (every `eco1-` target of `eco/eco.mk`) |
-| `make views` | LEF, timing models, SPEF, netlist, SDC and boundary files for hand-off, read back |
-| `make views-commit` | copies the rebuilt LEF and pin table over the committed ones |
+| `make synth`, `make place`, `make flow-final` | release 1.0: synthesis, placement, and the rest to GDS, picture and clock check |
+| `make signoff` | everything, for all three releases: the layouts, the sign-off runs and every own check |
+| `make eco1-flow` | release 1.1: the patched copy, its synthesis and the ECO on build/flow/final.odb, in build/eco1 |
+| `make r12-flow` | release 1.2: the patched copy, synthesis with clock gating and every stage with the variant's hooks, in build/r12 |
+| `make eco1-bench eco1-equiv ...`, `make r12-bench r12-equiv ...` | the bench and own checks of 1.1 and 1.2 (every `eco1-` target of `eco/eco.mk`, every `r12-` target of `r12/r12.mk`) |
+| `make r12-hold-check` | the hold cells of the 1.2 layout by class, at most 1,000 |
+| `make r12-breakdown`, `make r12-spare-list` | the area, power, Vt and hold breakdown of a 1.2 sign-off run, and the list of spare cells |
+| `make views`, `make views-commit` | the hand-off views, read back, and the copy of the rebuilt LEF and pin table |
 | `make -j 4 bench` | every testbench run in both simulators, side by side |
 | `make occ-sim xcheck scan-sim equiv` | the own simulations and the equivalence proof |
-| `make floorplan-check vt-check clock-check` | floorplan, pin, scan, Vt and clock targets (after the tree, give `PLACED_DEF=build/flow/final.def`, since the chains are restitched) |
-| `make ir-check ir-weak` | each rail of a sign-off run against the block's IR share, and that check on a thinned mesh |
-| `make lef-check lef-check-cases` | the LEF against the routed layout, and on bad copies |
-| `make check-cases ir-check-cases` | every own check on its bad inputs |
+| `make floorplan-check vt-check clock-check` | floorplan, pin, scan, Vt and clock targets |
+| `make ir-check ir-weak` | each rail of a sign-off run against the block's IR share |
+| `make check-cases ir-check-cases r12-hold-check-cases` | every own check on its bad inputs |
 
 Build products go to `build/`, which should be a link to a folder outside the
 checkout (for example under /var/cache).
