@@ -4,14 +4,15 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Cores, 15 in all. The sign-off function checks are the longest steps: those
-# of release 1.0 take 7 and those of release 1.2 on its patched copy 6,
-# throughout. Release 1.1 has the RTL of 1.2 and a bench that 1.2's patch only
+# of release 1.0 take 6 and those of release 1.2 on its patched copy 7,
+# throughout, since the 1.2 lane took half as long again as the 1.0 lane on 6
+# and 7 cores. Release 1.1 has the RTL of 1.2 and a bench that 1.2's patch only
 # extends, so its function checks are left to make signoff; CI runs its bench in
 # the simulator. The flows take 2 while the benches and the own simulations take
 # 2. Then the early sign-off run takes 2 and the other checks of the placed
 # designs 1 each.
-signoff_jobs=7
-r12_signoff_jobs=6
+signoff_jobs=6
+r12_signoff_jobs=7
 bench_jobs=2
 export FLOW_THREADS=2
 early_jobs=2

@@ -40,8 +40,8 @@ Three releases stand side by side, each built from committed files by `make`.
   SRAMs' clocks off their lane gates, and 28 clusters of spare cells for
   metal-only fixes. Its sign-off run (run r12-first-signoff, `signoff run
   signoff/summer_llr_r12.toml` on the layout of commit 73a04e4) gives
-  `SIGNOFF PASS summer_llr_r12: 30 passed`. Power fell from 63.8 to 57.8 mW, cell area from 6,823.4
-  to 6,204.0 um2 with the spares, setup slack is +102.1 ps and hold slack
+  `SIGNOFF PASS summer_llr_r12: 30 passed`. Power fell from 63.8 to 57.8
+  mW, cell area from 6,823.4 to 6,204.0 um2 with the spares, setup slack is +102.1 ps and hold slack
   +12.3 ps, so every goal of its configuration is met. The own check of hold
   cells is not: 1,542 hold cells stand against the limit of 1,000 (2,418 in
   1.1), after the attempts in `runs/r12-trials.rst`. **Release 1.2 is
@@ -53,9 +53,8 @@ a new folder rebuilt the 1.0 final DEF byte for byte, and `make eco1-final`
 on that rebuild gave the 1.1 final DEF byte for byte (run
 r12-first-signoff). The 1.2 layout came out byte for byte the same in two
 folders. A whole `make signoff` of all three releases from a clean checkout
-was not run in this session: it takes about three hours, longer than the
-time that was left, so the combined sign-off record of the three releases is
-open. `scripts/signoff.sh` holds that run, and each of its steps was run on
+has not been run (it takes about three hours), so the combined sign-off
+record of the three releases is open. `scripts/signoff.sh` holds that run, and each of its steps was run on
 its own for 1.2 (run r12-first-signoff).
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review
