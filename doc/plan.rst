@@ -593,9 +593,8 @@ built as above around them.
 - Synthesis turns every register enable shared by 16 bits or more into an
   integrated clock gate (ICGx1), about 340 of them, in the mapper halves,
   the ingress FIFO, the scheduler, the aligner, the APB bridge and the core
-  registers. The lane registers are left out, since they already sit behind
-  their lane gate, and a second gate in series would make them the latest
-  sinks. Synthesis ties each inferred gate's SE low, and the flow joins it to
+  registers. The lane registers are left out by name, since they already sit
+  behind their lane gate. Synthesis ties each inferred gate's SE low, and the flow joins it to
   the flops' scan enable (scan_en AND test_mode), so that every gated register
   shifts and scan_en is still ignored in mission mode.
 - Each bank SRAM's clock buffer hangs on its lane gate's output and sits beside
@@ -1180,9 +1179,9 @@ The groups are those of scripts/breakdown.py, whose clock network holds every
 cell between a clock port and a register or SRAM clock pin, the inferred gates
 too. The registers' internal power fell from 12.55 to 7.87 mW, and the mapper
 halves from 2.47 to 0.85 mW each, since 1,536 of their register bits each
-now sit behind gates. The slot tracker (3.58 mW) got no gate,
-because synthesis found its enables too late, and is the largest register
-group left. The clock network gained the gates (2.27 mW of internal power)
+now sit behind gates. The slot tracker (3.58 mW) got no gate and is the
+largest register group left. Synthesis keeps the multiplexer of an enable
+that it finds late, which is the likely cause; it was not traced further. The clock network gained the gates (2.27 mW of internal power)
 and lost more in leaf switching. Logic shrank by 670 um2, since each gate
 takes the place of its registers' enable multiplexers, and the gates and
 their leaves add 150 um2 of clock cells. The 1,542 hold cells break down as

@@ -21,8 +21,10 @@ gates and -390 ps (a gated enable with 128 loads); with 8 bits 687 gates and
 the layout closes. ``-not_behind_gates`` gated nothing, since every register
 sits behind an OCC gate, so the lanes are left out by name instead. Cell area
 fell from 5,343 to 4,734 um2 (16 bits), since the gates replace the enable
-multiplexers. The slot tracker got no gate: its enables are too late, and the
-tool keeps their multiplexers.
+multiplexers. The slot tracker got no gate. The tool keeps the multiplexer of
+an enable that it finds late, which is the likely cause; it was not traced
+further. Leaving the lanes out changed nothing, since they got no inferred
+gate either way.
 
 Hold cells
 ----------

@@ -4,15 +4,17 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Cores, 15 in all. The sign-off function checks are the longest steps: those
-# of release 1.0 take 6 and those of release 1.2 on its patched copy 7,
-# throughout, since the 1.2 lane took half as long again as the 1.0 lane on 6
-# and 7 cores. Release 1.1 has the RTL of 1.2 and a bench that 1.2's patch only
-# extends, so its function checks are left to make signoff; CI runs its bench in
-# the simulator. The flows take 2 while the benches and the own simulations take
-# 2. Then the early sign-off run takes 2 and the other checks of the placed
-# designs 1 each.
-signoff_jobs=6
-r12_signoff_jobs=7
+# of release 1.0 take 8 and those of release 1.2 on its patched copy 5,
+# throughout. The mutant draw of 1.2 took 1,455 s in a fresh clone, against
+# 1,016 s for 1.0's, and did not go faster on more cores. It holds no mutant in
+# the lines that the 1.1 patch changes, so CI leaves it out and make signoff
+# runs it. Release 1.1 has the RTL of 1.2 and a bench that 1.2's patch only
+# extends, so its function checks are left to make signoff too; CI runs its
+# bench in the simulator. The flows take 2 while the benches and the own
+# simulations take 2. Then the early sign-off run takes 2 and the other checks
+# of the placed designs 1 each.
+signoff_jobs=8
+r12_signoff_jobs=5
 bench_jobs=2
 export FLOW_THREADS=2
 early_jobs=2
@@ -60,7 +62,7 @@ signoff_pid=$!
 # the same on release 1.2, the patched copy of the sources
 r12_function() {
     make r12-sources && signoff_step signoff/summer_llr_r12.toml build/signoff/ci-r12-function \
-        --only lock,design,bench,mutants,coverage -j "$r12_signoff_jobs"
+        --only lock,design,bench,coverage -j "$r12_signoff_jobs"
 }
 step r12-signoff-function r12_function &
 r12_signoff_pid=$!

@@ -92,7 +92,8 @@ Open, each with its reason in the integration notes or a run record:
   r12-bench`, in both simulators. The 1.0 bench passes on the 1.1 RTL.
 - The llr_ready paths move by about 15 ps with unrelated placement changes
   (`runs/pins-on-track.rst`). The slot tracker, the largest register group,
-  got no clock gate, since synthesis found its enables too late.
+  got no clock gate, most likely because synthesis found its enables late
+  (not traced).
 - 1.1's ECO repair reached 48.2 ps on its new paths against its 60 ps aim.
 
 ## Targets and results
@@ -108,7 +109,7 @@ r12-first-signoff (commit 73a04e4), unless the row names another run.
 | Power, TT, workload | 1.2 goal 60.6 mW | 63.8 mW | 63.8 mW | 57.8 mW |
 | Cell area (taps left out) | 1.2 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,204.0 um2, 46.9 of it spares |
 | Hold cells | 1.2 limit 1,000 | 2,418 | 2,418 | 1,542 (open) |
-| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (0.9%) |
+| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 36,439 placed) |
 | core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 314.6 ps late-derated at SS (292.0 ps mean) ps |
 | Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 42.5 ps, 5.0 ps at SS |
 | Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.36% VDD, 1.38% VSS at 57.8 mW |
