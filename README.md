@@ -118,7 +118,7 @@ r12-first-signoff (commit 73a04e4), unless the row names another run.
 | Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 36,439 routed |
 | Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 |
 | Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same |
-| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | CI_TIME |
+| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 936 s, 22 steps, all three releases (fresh clone of 334046c) |
 
 ## Building and testing
 
@@ -127,14 +127,16 @@ The test command, which CI runs from a fresh clone, is
     bash scripts/ci.sh
 
 It runs, side by side on pinned core counts, the sign-off command's function
-checks (lock, design, bench, coverage, mutants) of release 1.0 and of release
-1.2 on its patched copy, the testbench runs in both simulators, the 1.1 and
+checks of release 1.0 (lock, design, bench, coverage, mutants) and of release
+1.2 on its patched copy (the same without mutants), the testbench runs in both simulators, the 1.1 and
 1.2 benches in the simulator, the own simulations and check cases, and the
 1.0 and 1.2 flows through placement, then the checks of the placed designs,
 the equivalence proofs, the scan shift simulation and the early sign-off run.
 It ends with a line `ci: N passed, N failed`. CI leaves out the sign-off
 function checks of 1.1, since 1.1 has the RTL of 1.2 and a bench that the
-1.2 patch only extends; `make signoff` runs them.
+1.2 patch only extends, and 1.2's mutant draw, which took 1,455 s in a fresh
+clone whatever its cores and holds no mutant in the lines that the 1.1 patch
+changes; `make signoff` and the 1.2 sign-off run cover both.
 
 | Command | What it does |
 |---|---|
