@@ -79,6 +79,12 @@ check-cases:
 	@for model in tests/cases/occ_three_pulses.sv tests/cases/occ_ungated_scan_clk.sv; do \
 	  if $(MAKE) --no-print-directory -f tests/checks.mk occ-sim OCC_MODEL=$$model CHECKS_BUILD=$(CHECKS_BUILD)/cases; then \
 	    echo "FAIL check-cases: occ-sim passed $$model"; exit 1; fi; done
+	@rm -f $(CHECKS_BUILD)/cases/scan_leg_open/occ-sim.log
+	@if $(MAKE) --no-print-directory -f tests/checks.mk occ-sim OCC_MODEL=tests/cases/occ_scan_leg_open.sv \
+	  CHECKS_BUILD=$(CHECKS_BUILD)/cases/scan_leg_open; then \
+	  echo "FAIL check-cases: occ-sim passed tests/cases/occ_scan_leg_open.sv"; exit 1; fi
+	@grep -q 'scan_clk pulse on the root while scan_en is low' $(CHECKS_BUILD)/cases/scan_leg_open/occ-sim.log \
+	  || { echo "FAIL check-cases: occ-sim missed the scan_clk pulse with scan_en low on occ_scan_leg_open.sv"; exit 1; }
 	@if $(MAKE) --no-print-directory -f tests/checks.mk xcheck XCHECK_PLUSARGS=+skip_reset=core_rst_n \
 	  CHECKS_BUILD=$(CHECKS_BUILD)/cases; then \
 	  echo "FAIL check-cases: xcheck passed without core_rst_n"; exit 1; fi

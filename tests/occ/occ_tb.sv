@@ -93,6 +93,8 @@ module occ_tb;
   pulse_monitor #(.NAME("u_occ_a clk_out"), .PLL_PERIOD(CORE_PERIOD), .SCAN_PERIOD(SCAN_PERIOD)) core_monitor (
     .clock(core_root),
     .pll_clock(core_clk),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
     .window(window),
     .checking(checking)
   );
@@ -100,6 +102,8 @@ module occ_tb;
   pulse_monitor #(.NAME("u_occ_b clk_out"), .PLL_PERIOD(CH_PERIOD), .SCAN_PERIOD(SCAN_PERIOD)) ch_monitor (
     .clock(ch_root),
     .pll_clock(ch_clk),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
     .window(window),
     .checking(checking)
   );
@@ -355,12 +359,20 @@ module occ_tb;
     checking = 1'b1;
     check_mission("after test mode");
 
+    // The scan_clk check must have judged root and scan_clk edges
+    if (core_monitor.judged_root_edges == 0 || ch_monitor.judged_root_edges == 0 ||
+        core_monitor.judged_scan_edges == 0 || ch_monitor.judged_scan_edges == 0)
+      fail($sformatf("scan_clk check with scan_en low judged %0d/%0d root edges and %0d/%0d scan_clk edges",
+                     core_monitor.judged_root_edges, ch_monitor.judged_root_edges, core_monitor.judged_scan_edges,
+                     ch_monitor.judged_scan_edges));
+
     failures += core_monitor.errors + ch_monitor.errors;
     if (failures == 0)
-      $display("PASS occ-sim: %0d captures, u_occ_a pulses%s, u_occ_b pulses%s, narrowest phases %0.1f/%0.1f ps (core) and %0.1f/%0.1f ps (ch), entry %s, first pulse on PLL edge%s (core) and%s (ch), pulses over %0.1f ps after scan_en fell, scan_clk quiet %0.1f ps around scan_en",
+      $display("PASS occ-sim: %0d captures, u_occ_a pulses%s, u_occ_b pulses%s, narrowest phases %0.1f/%0.1f ps (core) and %0.1f/%0.1f ps (ch), entry %s, first pulse on PLL edge%s (core) and%s (ch), pulses over %0.1f ps after scan_en fell, scan_clk quiet %0.1f ps around scan_en, no scan_clk edge on the roots with scan_en low over %0d/%0d root edges (core/ch) and %0d/%0d scan_clk edges",
                captures, core_counts, ch_counts, core_monitor.narrowest_high, core_monitor.narrowest_low,
                ch_monitor.narrowest_high, ch_monitor.narrowest_low, entry_result, core_edges, ch_edges, latest_end,
-               least_quiet);
+               least_quiet, core_monitor.judged_root_edges, ch_monitor.judged_root_edges,
+               core_monitor.judged_scan_edges, ch_monitor.judged_scan_edges);
     else
       $error("FAIL occ-sim: %0d errors in %0d captures, u_occ_a pulses%s, u_occ_b pulses%s", failures, captures,
              core_counts, ch_counts);

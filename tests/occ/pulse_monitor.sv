@@ -1,4 +1,4 @@
-// Pulse widths and counts on one OCC output
+// Pulse widths, counts and clock source on one OCC output
 `timescale 1ps/1fs
 
 module pulse_monitor #(
@@ -9,6 +9,8 @@ module pulse_monitor #(
 ) (
   input logic clock,
   input logic pll_clock,
+  input logic scan_clk,
+  input logic scan_en,
   input logic [1:0] window,
   input logic checking
 );
@@ -32,6 +34,8 @@ module pulse_monitor #(
   real narrowest_low = 1.0e9;
   realtime last_rise = 0;
   realtime last_fall = 0;
+  realtime pll_rise_time = -1.0;
+  realtime pll_fall_time = -1.0;
   logic [1:0] rise_window = MISSION;
   logic previous_from_pll = 1'b1;
   bit seen_fall = 0;
@@ -54,6 +58,7 @@ module pulse_monitor #(
   // PLL edges since the last clear_counts, counted before the root follows the edge
   always @(posedge pll_clock) begin
     pll_edges++;
+    pll_rise_time = $realtime;
     if (checking)
       pll_pulses++;
   end
@@ -120,5 +125,66 @@ module pulse_monitor #(
       seen_fall = 1;
     end
   end
+
+  // No scan_clk edge on the root while scan_en is low
+  // The shift-mode constraints drop hold into the functional D inputs on this
+  // premise. With zero delays a root edge is put down to the clocks that moved
+  // in the same time step, so each change of the root while scan_en is low must
+  // share its step with a PLL clock edge of the same direction and with no
+  // scan_clk edge, and a change to x fails. The change is judged 1 fs later,
+  // once the whole step has run, so the order of processes within it does not
+  // matter.
+  localparam realtime SETTLE = 0.001;
+
+  realtime scan_edge_time = -1.0;
+  logic previous_clock = 1'bx;
+  int judged_root_edges = 0;
+  int judged_scan_edges = 0;
+
+  always @(negedge pll_clock)
+    pll_fall_time = $realtime;
+
+  always @(scan_clk)
+    scan_edge_time = $realtime;
+
+  always @(clock) begin
+    if (scan_en !== 1'b1 && (previous_clock === 1'b0 || previous_clock === 1'b1))
+      fork
+        automatic logic old_level = previous_clock;
+        automatic logic new_level = clock;
+        automatic realtime edge_time = $realtime;
+        begin
+          #(SETTLE);
+          judged_root_edges++;
+          if (scan_edge_time == edge_time) begin
+            $error("%s: scan_clk pulse on the root while scan_en is low, %b to %b at %0t on a scan_clk edge", NAME,
+                   old_level, new_level, edge_time);
+            errors++;
+          end else if (!(new_level === 1'b1 && pll_rise_time == edge_time) &&
+                       !(new_level === 1'b0 && pll_fall_time == edge_time)) begin
+            $error("%s: scan_clk pulse on the root while scan_en is low, %b to %b at %0t on no PLL edge to match",
+                   NAME, old_level, new_level, edge_time);
+            errors++;
+          end
+        end
+      join_none
+    previous_clock = clock;
+  end
+
+  // Root low at each scan_clk rising edge, unless a PLL pulse is on
+  always @(posedge scan_clk)
+    if (scan_en !== 1'b1)
+      fork
+        automatic realtime edge_time = $realtime;
+        begin
+          #(SETTLE);
+          judged_scan_edges++;
+          if (clock !== 1'b0 && pll_clock !== 1'b1) begin
+            $error("%s: scan_clk pulse on the root while scan_en is low, root at %b after the scan_clk edge at %0t",
+                   NAME, clock, edge_time);
+            errors++;
+          end
+        end
+      join_none
 
 endmodule
