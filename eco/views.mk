@@ -4,7 +4,8 @@
 SHELL := /bin/bash
 LOGS = $(BUILD)/logs
 SETTINGS := flow/settings.tcl
-SDC_FILES := $(sort $(wildcard sdc/*.sdc sdc/*.tcl))
+SDC_DIR ?= sdc
+SDC_FILES := $(sort $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl))
 
 timed = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/times.txt $(2) > $(LOGS)/$(1).log 2>&1 \
   || { tail -20 $(LOGS)/$(1).log; exit 1; }

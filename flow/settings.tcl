@@ -165,10 +165,15 @@ proc reread_constraints {} {
   set sdc_dir [file dirname $sdc_file]
   foreach mode $modes {
     set_mode $mode
-    read_sdc $sdc_dir/$mode.sdc
+    read_sdc [mode_sdc $sdc_dir $mode]
     set_propagated_clock [all_clocks]
   }
   set_mode [lindex $modes 0]
+}
+
+# The constraints file of one mode, as the stages and the views read it once the tree is built
+proc mode_sdc {sdc_dir mode} {
+  return $sdc_dir/$mode.sdc
 }
 
 # A flow variant (release 1.2: flow/r12/settings.tcl) sets its own values after these

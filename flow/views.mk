@@ -7,6 +7,7 @@ VIEW_TOP := summer_llr
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift capture
 VIEWS_THREADS ?= 4
+SDC_DIR ?= sdc
 PYTHON ?= python3
 view_session = VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_THREADS=$(VIEWS_THREADS)
 
@@ -44,12 +45,12 @@ $(VIEWS)/$(VIEW_TOP)_%.spef: $(BUILD)/final.def
 	fi
 
 # constraints for the models, without the port driver
-$(VIEWS)/model_sdc/clocks.tcl: sdc/clocks.tcl
+$(VIEWS)/model_sdc/clocks.tcl: $(SDC_DIR)/clocks.tcl
 	@mkdir -p $(dir $@)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(VIEWS)/model_sdc/%.sdc: sdc/%.sdc $(VIEWS)/model_sdc/clocks.tcl
+$(VIEWS)/model_sdc/%.sdc: $(SDC_DIR)/%.sdc $(VIEWS)/model_sdc/clocks.tcl
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
@@ -94,7 +95,7 @@ $(VIEWS)/$(VIEW_TOP).lef: $(BUILD)/final.def flow/views.tcl $(SETTINGS)
 # the boundary files' budgets. write_sdc drops comments, so the hand-off SDCs
 # are the source files with every exception's reason, and these stay behind.
 $(foreach mode,$(VIEW_MODES),$(VIEWS)/resolved/$(VIEW_TOP)_$(mode).sdc) &: $(VIEWS)/$(VIEW_TOP)_SS.spef $(SDC_FILES) flow/views.tcl
-	$(view_session) VIEWS_CORNER=SS VIEWS_PART=constraints VIEWS_SDC_DIR=$(abspath sdc) \
+	$(view_session) VIEWS_CORNER=SS VIEWS_PART=constraints VIEWS_SDC_DIR=$(abspath $(SDC_DIR)) \
 	  VIEWS_SPEF=$(abspath $(VIEWS)/$(VIEW_TOP)_SS.spef) $(call timed,views_constraints,$(call layout,flow/views.tcl))
 
 $(VIEWS)/sdc/$(VIEW_TOP)_%_boundary.sdc: $(VIEWS)/resolved/$(VIEW_TOP)_%.sdc scripts/boundary_sdc.py \
@@ -103,7 +104,7 @@ $(VIEWS)/sdc/$(VIEW_TOP)_%_boundary.sdc: $(VIEWS)/resolved/$(VIEW_TOP)_%.sdc scr
 	$(PYTHON) scripts/boundary_sdc.py --mode $* --netlist $(BUILD)/final.v --resolved $< \
 	  $(foreach corner,$(VIEW_CORNERS),--arrivals $(corner)=$(VIEWS)/boundary/$*_$(corner).txt) --out $@
 
-$(VIEWS)/sdc/%: sdc/%
+$(VIEWS)/sdc/%: $(SDC_DIR)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 

@@ -274,7 +274,7 @@ switch $part {
     file mkdir $out_dir/resolved
     foreach mode $modes {
       set_mode $mode
-      read_sdc $::env(VIEWS_SDC_DIR)/$mode.sdc
+      read_sdc [mode_sdc $::env(VIEWS_SDC_DIR) $mode]
       set_propagated_clock [all_clocks]
       write_sdc -mode $mode -no_timestamp -digits 6 $out_dir/resolved/${top}_$mode.sdc
     }

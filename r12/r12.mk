@@ -10,6 +10,9 @@ R12_RTL = $(R12_SRC)/rtl/summer_llr.sv $(filter-out $(R12_SRC)/rtl/summer_llr.sv
 R12_SETTINGS = flow/settings.tcl flow/r12/settings.tcl
 R12_SYNTH_SCRIPT = tools/synth_r12.tcl
 R12_STAGE_FILES = $(filter-out flow/r12/settings.tcl,$(wildcard flow/r12/*.tcl))
+# 1.2's own constraints: copies of the 1.0 files, and shift.sdc with one more exception
+R12_SDC_DIR = r12/sdc
+R12_SDC_FILES = $(sort $(wildcard $(R12_SDC_DIR)/*.sdc $(R12_SDC_DIR)/*.tcl))
 
 .PHONY: r12-sources r12-synth r12-place r12-cts r12-route r12-final r12-flow
 
@@ -29,7 +32,8 @@ r12-sources: $(R12_SRC)/applied
 # The 1.0 stage rules on the variant's folder. The stages call the variant's hooks
 # through FLOW_VARIANT, and its settings and scripts are inputs of every stage.
 R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_BUILD) RTL="$(R12_RTL)" SYNTH_SCRIPT=$(R12_SYNTH_SCRIPT) \
-  SETTINGS="$(R12_SETTINGS) $(R12_STAGE_FILES)" FLOW_VARIANT=$(abspath flow/r12/settings.tcl)
+  SETTINGS="$(R12_SETTINGS) $(R12_STAGE_FILES)" FLOW_VARIANT=$(abspath flow/r12/settings.tcl) \
+  SDC=$(R12_SDC_DIR)/func.sdc SDC_FILES="$(R12_SDC_FILES)"
 
 r12-synth: r12-sources
 	@$(R12_MAKE) synth
@@ -44,12 +48,14 @@ r12-final: r12-sources
 r12-flow: r12-sources
 	@$(R12_MAKE) flow-final
 
-# hand-off views by the 1.0 rules, in a make of their own
+# hand-off views by the 1.0 rules, in a make of their own, with 1.2's constraints
+# read as its stages read them
 R12_SIGNOFF ?= build/signoff/summer_llr_r12
 .PHONY: r12-views r12-views-abstract
 r12-views r12-views-abstract: r12-%:
 	$(MAKE) --no-print-directory -f eco/views.mk $* BUILD=$(R12_BUILD) VIEWS_SIGNOFF=$(R12_SIGNOFF) \
-	  VIEWS_PARASITICS=$(VIEWS_PARASITICS)
+	  VIEWS_PARASITICS=$(VIEWS_PARASITICS) SDC_DIR=$(R12_SDC_DIR) SETTINGS="$(R12_SETTINGS)" \
+	  FLOW_VARIANT=$(abspath flow/r12/settings.tcl) FLOW_BUILD=$(abspath $(R12_BUILD))
 
 # The own checks of make signoff on the 1.2 layout, or on another of its stages
 # (CI: R12_LAYOUT=build/r12/6_placed.def)
@@ -96,7 +102,7 @@ r12-worst-paths:
 	@$(MAKE) --no-print-directory worst-paths WORST_PATHS_SIGNOFF=$(R12_SIGNOFF) CHECKS_BUILD=$(R12_CHECKS)
 
 r12-lef-check-cases:
-	$(MAKE) --no-print-directory -f eco/views.mk lef-check-cases BUILD=$(R12_BUILD)
+	$(MAKE) --no-print-directory -f eco/views.mk lef-check-cases BUILD=$(R12_BUILD) SDC_DIR=$(R12_SDC_DIR)
 
 # hold cells by class, at most R12_HOLD_LIMIT
 r12-hold-check: $(R12_LAYOUT)

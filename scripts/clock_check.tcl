@@ -13,11 +13,14 @@ proc env_or {name default} {
   return $default
 }
 
+proc sdc_dir {} {
+  return [env_or CLOCK_CHECK_SDC_DIR $::root_dir/sdc]
+}
+
 proc sdc_slew_limit {mode} {
   # set_max_transition VALUE -clock_path ... in the mode's SDC or the files it sources
-  global root_dir
   set limit ""
-  foreach file [list $root_dir/sdc/$mode.sdc $root_dir/sdc/clocks.tcl] {
+  foreach file [list [sdc_dir]/$mode.sdc [sdc_dir]/clocks.tcl] {
     set handle [open $file]
     set text [read $handle]
     close $handle
@@ -76,7 +79,7 @@ proc measure_session {mode corner} {
   }
 
   set ::clock_tree_built 1
-  read_sdc $root_dir/sdc/$mode.sdc
+  read_sdc [sdc_dir]/$mode.sdc
   set_propagated_clock [all_clocks]
 
   set block [ord::get_db_block]

@@ -22,15 +22,15 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["sdc/func.sdc"]
+sdc = ["r12/sdc/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/shift.sdc"]
+sdc = ["r12/sdc/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["sdc/capture.sdc"]
+sdc = ["r12/sdc/capture.sdc"]
 
 # The committed 1.0 views, which 1.2 must leave unchanged, against those
 # rebuilt from the 1.2 layout
