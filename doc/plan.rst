@@ -779,6 +779,21 @@ longer hops cost nothing, since shift setup has the whole scan_clk period. The
 spare flip-flops of release 1.2 are on no chain (*Summer-LLR integration
 notes*, section Release 1.2).
 
+Release 1.2 has its own constraints (r12/sdc), which are those of 1.0 but
+for one exception in shift. The core_clk and ch_clk flops see scan_clk in
+shift only through their OCC's scan leg, whose gate opens only while scan_en
+and test_mode are high, and then every one of them takes its scan input. No
+shift edge ever takes their D input, so 1.2's shift.sdc checks no hold into
+the D pin of a scan flop clocked through either OCC. The pins are found from
+the OCC outputs through the tree's buffers and clock gates, 9,457 of them on
+the layout. Setup stays timed into those pins, and hold stays timed on the
+scan inputs, on scan_en into the scan enables and the scan-leg gates, and on
+every input of the pclk-domain flops, which take their D input at each
+scan_clk edge while scan_en is low. The OCC simulation asserts the premise:
+from scan_en falling until it rises again, no scan_clk edge reaches either
+OCC's output. Without the exception about 300 hold cells padded short paths
+between domains that share scan_clk in shift (run r12-second).
+
 Chain 15 stands in the RTL, with its bit order given in the interface
 specification, section Test. Its four flops shift while test_mode and scan_en
 are both high. Every bank lane has its own clock gate with scan_en as its test
@@ -1180,8 +1195,13 @@ cell between a clock port and a register or SRAM clock pin, the inferred gates
 too. The registers' internal power fell from 12.55 to 7.87 mW, and the mapper
 halves from 2.47 to 0.85 mW each, since 1,536 of their register bits each
 now sit behind gates. The slot tracker (3.58 mW) got no gate and is the
-largest register group left. Synthesis keeps the multiplexer of an enable
-that it finds late, which is the likely cause; it was not traced further. The clock network gained the gates (2.27 mW of internal power)
+largest register group left. Its column counts are 512 words of 4 bits, each
+with its own decoded enable, below the 16-bit minimum, and its other enabled
+registers clear on the core reset through the synchronizer's test bypass,
+which synthesis never offers for gating. The minimum applies to the whole
+design. At 4 bits synthesis gated the column counts but made 1,409 gates in
+all, and the layout then needed 1,406 hold cells, so the tracker stays ungated
+(run r12-second). The clock network gained the gates (2.27 mW of internal power)
 and lost more in leaf switching. Logic shrank by 670 um2, since each gate
 takes the place of its registers' enable multiplexers, and the gates and
 their leaves add 150 um2 of clock cells. The 1,542 hold cells break down as

@@ -127,9 +127,10 @@ r12-hold-check-cases:
 
 # generated records: the breakdown of a sign-off run and the list of spares
 R12_RECORD_LABEL ?= release 1.2
+R12_RECORD_RUN ?= r12-signoff
 r12-breakdown: $(R12_BUILD)/final.def
 	python3 scripts/breakdown.py $(R12_BUILD)/final.def --power $(R12_SIGNOFF)/power/instances.tsv \
-	  --config signoff/summer_llr.limits.toml --label "$(R12_RECORD_LABEL), run r12-first-signoff" --out runs/breakdown-1.2.rst
+	  --config signoff/summer_llr.limits.toml --label "$(R12_RECORD_LABEL), run $(R12_RECORD_RUN)" --out runs/breakdown-1.2.rst
 
 r12-spare-list: $(R12_BUILD)/final.def
 	python3 scripts/spare_list.py $(R12_BUILD)/final.def doc/spares.rst --label "$(R12_RECORD_LABEL)"
