@@ -37,16 +37,16 @@ summer_llr_r12,bench_ingress_permille,1000
 summer_llr_r12,bench_ingress_stall_cycles,0
 summer_llr_r12,bench_map_cycles,256
 summer_llr_r12,bench_peak_cycles_per_kbeat,1000
-summer_llr_r12,cell_area_um2,6203.98
+summer_llr_r12,cell_area_um2,6160.82
 summer_llr_r12,core_area_um2,47123.7
 summer_llr_r12,die_area_um2,49018
-summer_llr_r12,excepted_endpoints,6256
-summer_llr_r12,exceptions,48
-summer_llr_r12,hold_slack_ns,0.012321
+summer_llr_r12,excepted_endpoints,15713
+summer_llr_r12,exceptions,49
+summer_llr_r12,hold_slack_ns,0.012276
 summer_llr_r12,max_delays_ns,19.2778
 summer_llr_r12,period_ns,0.888889
-summer_llr_r12,power_mw,57.8437
-summer_llr_r12,setup_slack_ns,0.102114
+summer_llr_r12,power_mw,57.8312
+summer_llr_r12,setup_slack_ns,0.102861
 summer_llr_r12,synth_cells,31594
 summer_llr_r12,timed_endpoints,73342
-summer_llr_r12,wire_length_um,321122
+summer_llr_r12,wire_length_um,320264
