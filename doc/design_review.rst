@@ -351,8 +351,10 @@ sign-off checks by their group in the sign-off command.
        and FF with the 10% derate on the SRAM cells.
      - Sign-off's slack check at FF; make r12-hold-check counts the SRAM
        hold cells (run r12-first-signoff)
-     - Passed at sign-off: hold +12.3 ps worst (FF). 469 hold cells still sit
-       at SRAM inputs, part of the 1,542 that fail make r12-hold-check
+     - Passed at sign-off: hold +12.3 ps worst (FF). 469 hold cells still sat
+       at SRAM inputs, part of the 1,542 that failed make r12-hold-check. In
+       run r12-signoff 460 remain, part of the 988 that pass it, and a later
+       launch clock for the registers did not pay (run r12-second)
    * - R24
      - M
      - The scan reorder sorts leaves by arrival in shift mode at FF only,

@@ -691,16 +691,16 @@ and the pin table rebuilt from the 1.2 layout equal the committed ones, so the
 top level keeps its abstract, pin order and SDC. The timing models, the
 netlist, the SPEF and the GDS are those of 1.2 and replace those of 1.0 or 1.1.
 
-The clock trees are new. At SS the late-derated core_clk insertion is 314.6
-ps (1.0: 311.1 ps) and skew 42.5 ps on core_clk and 5.0 ps on ch_clk (run
-r12-first-signoff). The mean clock arrival at the port registers, which the
-port budgets count from, moved by at most 9.3 ps from 1.0: 266.1 / 204.7 /
-171.0 ps on core_clk, 228.8 / 177.4 / 148.8 ps on ch_clk and 126.8 / 94.8 /
-77.0 ps on pclk at SS / TT / FF. A top level that balanced the decoder's clock
+The clock trees are new. At SS the late-derated core_clk insertion is 310.0
+ps (1.0: 311.1 ps) and skew 41.0 ps on core_clk and 5.0 ps on ch_clk (run
+r12-signoff). The mean clock arrival at the registers in func, which the
+port budgets count from, moved by at most 12.1 ps from 1.0: 251.1 / 194.5 /
+163.6 ps on core_clk, 218.9 / 170.7 / 144.1 ps on ch_clk and 117.5 / 88.7 /
+72.9 ps on pclk at SS / TT / FF. A top level that balanced the decoder's clock
 to 1.0 must balance it again to these figures, or take them as the new
 models give them. Read back and compared with block timing as for 1.0, the 1.2
-models agree with the block within 0.5 ps on the in\_, llr\_ and apb\_ ports
-(runs/r12-first-signoff-models.rst).
+models agree with the block within 0.3 ps on the in\_, llr\_ and apb\_ ports
+(runs/r12-signoff-models.rst).
 
 The hand-off SDC of 1.2 differs from 1.0's in one place. Its shift.sdc
 checks no hold into the D pin of a scan flop clocked through either OCC
@@ -768,10 +768,10 @@ Open items
   traces metal and vias to the cells' pins without extracting devices.
 - Three control mutants (lost resets 103, 107 and 109) survive, since no test
   within the 40 ns minimum reset can tell them apart.
-- Release 1.2 carries 1,542 hold cells against its limit of 1,000, and is not
-  released (runs/r12-trials.rst). Its sign-off run passes with every goal of
-  its configuration met (run r12-first-signoff), but a clean-checkout ``make
-  signoff`` of the three releases has not been run.
+- Release 1.2 carries 988 hold cells against its limit of 1,000 (run
+  r12-signoff). The in\_ ports' chains (292 cells) come from the input
+  registers' leaf, about 20 ps after the rest of ch_clk, and moving those
+  registers up the tree is untried (runs/r12-second.rst).
 - Neither the OCC simulation nor the scan shift simulation applies the resets
   after test mode, and a synchronizer that resolves a cycle late is argued,
   not simulated (section Test and OCC programming).

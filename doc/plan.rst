@@ -612,9 +612,9 @@ The table SRAM keeps the 1.0 rule. The insertion and skew budgets are
 unchanged, and the SRAM clock pins count in both as before. The tree builder
 balances the gated branches against the rest of the tree, so the gate's delay
 comes out of the insertion's spare, and with SLVT gates it fits: on the 1.2
-layout (run r12-first-signoff) the latest core_clk sink is a lane register,
-292.0 ps after the core_clk pin at SS on the mean and 314.6 ps late-derated,
-skew is 42.5 ps on core_clk and 5.0 ps on ch_clk, and the earliest core_clk
+layout (run r12-signoff) the latest core_clk sink is a lane register,
+288.0 ps after the core_clk pin at SS on the mean and 310.0 ps late-derated,
+skew is 41.0 ps on core_clk and 5.0 ps on ch_clk, and the earliest core_clk
 sink is bank 4's SRAM. With RVT gates a trial layout reached 353.1 ps (run
 r12-trials). The figures below are those of 1.0.
 
@@ -1156,7 +1156,7 @@ both, on every enable of 16 bits or more outside the lanes.
    * - Budget
      - 1.1 (run eco1)
      - 1.2 goal
-     - 1.2 (run r12-first-signoff)
+     - 1.2 (run r12-signoff)
    * - Power at TT on the workload
      - 63.8 mW
      - at most 60.6 mW
@@ -1164,31 +1164,31 @@ both, on every enable of 16 bits or more outside the lanes.
    * - of it clock network, registers, combinational
      - 5.50, 13.14, 3.90 mW
      -
-     - 5.13, 8.30, 3.15 mW
+     - 5.13, 8.30, 3.14 mW
    * - of it SRAMs (fixed share 16.5 mW)
      - 41.26 mW
      -
-     - 41.26 mW
+     - 41.27 mW
    * - Cell area, taps left out
      - 6,823.4 um2
      - at most 6,823.4 um2
-     - 6,204.0 um2
+     - 6,160.8 um2
    * - of it logic, registers, clock cells
      - 2,735.0, 3,559.6, 80.6 um2
      -
-     - 2,065.1, 3,546.1, 230.2 um2
+     - 2,065.2, 3,546.1, 230.2 um2
    * - of it hold cells, repair buffers, spares
      - 200.8, 247.4, 0 um2
      -
-     - 120.2, 195.5, 46.9 um2
+     - 76.8, 195.6, 46.9 um2
    * - Hold cells
      - 2,418
      - at most 1,000
-     - 1,542 (missed)
+     - 988
    * - Setup and hold slack at sign-off
      - +59.5 and +12.6 ps
      - at least +50 and +10 ps
-     - +102.1 and +12.3 ps
+     - +102.9 and +12.3 ps
 
 The groups are those of scripts/breakdown.py, whose clock network holds every
 cell between a clock port and a register or SRAM clock pin, the inferred gates
@@ -1204,11 +1204,12 @@ all, and the layout then needed 1,406 hold cells, so the tracker stays ungated
 (run r12-second). The clock network gained the gates (2.27 mW of internal power)
 and lost more in leaf switching. Logic shrank by 670 um2, since each gate
 takes the place of its registers' enable multiplexers, and the gates and
-their leaves add 150 um2 of clock cells. The 1,542 hold cells break down as
-about 470 at SRAM inputs, 350 on short paths between domains that share
-scan_clk in shift mode, 600 in the input ports' chains (for capture mode,
-where the inputs count from scan_clk's mean arrival) and 110 on shift hops.
-What was tried against each is in runs/r12-trials.rst.
+their leaves add 150 um2 of clock cells. The first 1.2 layout had 1,542 hold
+cells (run r12-first-signoff). With 1.2's own constraints and each mode's
+port references taken from that mode alone (section Test and run
+r12-second), 988 remain: 460 at SRAM inputs, 292 in the in\_ ports' chains,
+117 on shift hops, 70 in the apb\_ ports' chains and 49 elsewhere. What was
+tried against each is in runs/r12-trials.rst and runs/r12-second.rst.
 
 Sizing with LANES
 -----------------

@@ -228,3 +228,23 @@ The record of each run is the file of its name in this folder.
      - 0 router markers, 0 (sign-off routing and drc)
      - 36,439
      - 6,204 cells, 11,938 macros
+   * - r12-second
+     - 7e90797 and trial settings
+     - release 1.2 through every stage, with its own constraints, and trials of an SRAM launch clock and tracker gates; 988 hold cells kept
+     - +95.5 (flow, extracted); +102.9 at sign-off (--only slack)
+     - 0
+     - +8.5 (flow); +12.3 at sign-off
+     - no overflow
+     - 0 router markers (flow)
+     - 35,885 (kept layout)
+     - 6,161 cells
+   * - r12-signoff
+     - 7e90797
+     - clean-checkout make signoff of 1.0, 1.1 and 1.2, SIGNOFF PASS for all three, every own step passing
+     - +102.9 (1.2)
+     - 0
+     - +12.3 (1.2)
+     - no overflow
+     - 0 router markers, 0 (sign-off routing and drc)
+     - 35,885
+     - 6,161 cells, 11,938 macros
