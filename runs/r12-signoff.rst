@@ -11,9 +11,9 @@ and ran every own check of each release. It took 9,875 s (peak resident set 20.0
     summer_llr_r12: SIGNOFF PASS summer_llr_r12: 30 passed; not applicable: antenna, levels, faults, record
     signoff: 44 passed, 0 failed
 
-The 1.0 final DEF came out byte for byte as that of the earlier runs
-(SHA-256 aa9233d2), and the 1.2 final DEF as those of the trial folders of
-run r12-second (c56f9495). The 1.0 and 1.1 rows of runs/signoff.csv came out
+The 1.0 and 1.1 final DEFs came out byte for byte as those of the earlier
+runs (SHA-256 aa9233d2 and 3b01a5ab), and the 1.2 final DEF as those of the
+trial folders of run r12-second (c56f9495). The 1.0 and 1.1 rows of runs/signoff.csv came out
 unchanged, and the 1.2 rows were written anew (commit 44611c0).
 
 Release 1.2
