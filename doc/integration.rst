@@ -768,6 +768,14 @@ Open items
   traces metal and vias to the cells' pins without extracting devices.
 - Three control mutants (lost resets 103, 107 and 109) survive, since no test
   within the 40 ns minimum reset can tell them apart.
+- The capture boundary files of 1.0 and 1.1 name a lane register
+  (gen_lane[6].u_lane.command_sense_q[29]) as the one that stands for
+  scan_clk's mean arrival, though scan_clk reaches it only in shift. Their
+  views read all modes in one session, as the 1.2 flow did before run
+  r12-second. A top level that uses that register as -reference_pin in
+  capture counts the APB budgets from time 0 there. It should take a
+  pclk-domain register instead, as the 1.2 file names. The files are left as
+  released.
 - Release 1.2 carries 988 hold cells against its limit of 1,000 (run
   r12-signoff). The in\_ ports' chains (292 cells) come from the input
   registers' leaf, about 20 ps after the rest of ch_clk, and moving those
