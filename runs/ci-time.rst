@@ -62,3 +62,13 @@ A fresh clone of commit c244ef0, with the two IR case steps added (15 steps),
 ran ``.ci/run`` in 644 s on an otherwise idle machine: ``ci: 15 passed, 0
 failed``. The sign-off function checks took 624 s and the early sign-off run
 561 s.
+
+Release 1.2 with its own constraints
+------------------------------------
+
+A fresh clone of commit dcd24cc passed ``.ci/run`` with an empty HOME:
+``ci: 22 passed, 0 failed`` in 1,060 s. The 1.0 sign-off function checks
+(1,060 s) were the long pole, and the 1.2 ones took 730 s. The run shared the
+machine with the last nine minutes of the 1.2 release run, so the figure is
+an upper bound. The OCC simulation with its scan-leg assertion runs in the
+steps occ-sim and check-cases.

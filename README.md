@@ -13,8 +13,8 @@ at-speed capture modes.
 
 <img src="doc/images/final-1.2.png" alt="Routed layout of release 1.2" width="480">
 
-The routed layout of release 1.2 (`make r12-flow` at commit 73a04e4, run
-r12-first-signoff): the L outline of 1.0 with the decoder's notch in the
+The routed layout of release 1.2 (`make r12-flow` at commit 7e90797, run
+r12-signoff): the L outline of 1.0 with the decoder's notch in the
 northeast, the west-leg banks in the northwest, the south-leg banks in the
 southeast and the table SRAM near the inner corner, the standard cells in grey
 and the clock nets in colour. The small groups in the open areas of the L are
@@ -34,54 +34,55 @@ Three releases stand side by side, each built from committed files by `make`.
   (`runs/release-1.1.rst`) and by a clean-checkout `make signoff` of 4ed4a61
   together with 1.0 (`runs/eco1.rst`).
 - **Release 1.2** has exactly the 1.1 function, laid out afresh by a variant
-  of the flow (`r12/r12.mk`, `flow/r12/`, `tools/synth_r12.tcl`,
-  `signoff/summer_llr_r12.toml`) to give back what the 1.0 closure spent, with
-  clock gates from synthesis, hold delay on the input ports' nets, the bank
-  SRAMs' clocks off their lane gates, and 28 clusters of spare cells for
-  metal-only fixes. Its sign-off run (run r12-first-signoff, `signoff run
-  signoff/summer_llr_r12.toml` on the layout of commit 73a04e4) gives
-  `SIGNOFF PASS summer_llr_r12: 30 passed`. Power fell from 63.8 to 57.8
-  mW, cell area from 6,823.4 to 6,204.0 um2 with the spares, setup slack is +102.1 ps and hold slack
-  +12.3 ps, so every goal of its configuration is met. The own check of hold
-  cells is not: 1,542 hold cells stand against the limit of 1,000 (2,418 in
-  1.1), after the attempts in `runs/r12-trials.rst`. **Release 1.2 is
-  therefore not released**, and `signoff run --release` was not run on it.
+  of the flow (`r12/r12.mk`, `flow/r12/`, `tools/synth_r12.tcl`, its own
+  constraints in `r12/sdc/` and `signoff/summer_llr_r12.toml`) to give back
+  what the 1.0 closure spent, with clock gates from synthesis, hold delay on
+  the input ports' nets, the bank SRAMs' clocks off their lane gates, and 28
+  clusters of spare cells for metal-only fixes. Its constraints differ from
+  1.0's by one hold exception in shift mode, proved by an assertion of the OCC
+  simulation, and its flow takes each mode's port references from that mode
+  alone (`runs/r12-second.rst`). A clean-checkout `make signoff` of commit
+  7e90797 gave `SIGNOFF PASS` for all three configurations with all 44 steps
+  passing (run r12-signoff, `runs/r12-signoff.rst`).
+  `signoff run --release` on that build, with the checkout at commit 44611c0,
+  which adds the recorded figures, gave `SIGNOFF PASS summer_llr_r12: 31
+  passed` with nothing open (`runs/release-1.2.rst`). **Release 1.2 is
+  commit 44611c0.** Power fell from 63.8 to 57.8 mW, cell area from 6,823.4
+  to 6,160.8 um2 with the spares, and hold cells from 2,418 to 988.
 
-The hooks that the 1.2 variant calls were added to the 1.0 stage scripts and
-do nothing without FLOW_VARIANT. From the committed scripts, `make final` in
-a new folder rebuilt the 1.0 final DEF byte for byte, and `make eco1-final`
-on that rebuild gave the 1.1 final DEF byte for byte (run
-r12-first-signoff). The 1.2 layout came out byte for byte the same in two
-folders. A whole `make signoff` of all three releases from a clean checkout
-has not been run (it takes about three hours), so the combined sign-off
-record of the three releases is open. `scripts/signoff.sh` holds that run, and each of its steps was run on
-its own for 1.2 (run r12-first-signoff).
+From the committed scripts, the clean-checkout run rebuilt the 1.0 and 1.1
+final DEFs byte for byte as before, and the 1.2 layout came out byte for byte
+the same as in two earlier folders (run r12-second).
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review
 table (`doc/design_review.rst`, R1 to R24 and S1 to S4, R18 to R24 from the
 review of the 1.2 clock structure), the RTL (frozen at commit 6eb1b34, locked
 since 1.0, with the 1.1 patch locked too), the reference model and the
 self-checking testbench (13 runs, 14 in 1.1 and 15 in 1.2, whose patch adds a
-clear meeting a drop at 65,535), the OCC, four-state and scan shift
-simulations, the equivalence proofs of the placed and the final netlists (1.2
-with the clock-gating hints), constraints for the three modes (unchanged in
-1.2), the L-shaped floorplan with every pin on track, scan with chains
-restitched by clock leaf (by arrival in 1.2), the clock trees, routing with no
-router marker, fill, the timing ECO stage, the power mesh and the block's IR
-share, the GDS and the hand-off views with their checks, the integration
-notes (`doc/integration.rst`, with the use of the spare cells), the 1.1
-functional ECO, and the 1.2 layout with its breakdown of area and power
-(`runs/r12-measure.rst`, `runs/breakdown-1.1.rst`, `runs/breakdown-1.2.rst`)
-and budget (`doc/plan.rst`, section Area and power budget).
+clear meeting a drop at 65,535), the OCC simulation (with the assertion that
+no scan_clk edge reaches a PLL domain while scan_en is low), the four-state
+and scan shift simulations, the equivalence proofs of the placed and the
+final netlists (1.2 with the clock-gating hints), constraints for the three
+modes (1.2's own set in `r12/sdc/`), the L-shaped floorplan with every pin on
+track, scan with chains restitched by clock leaf (by arrival in 1.2), the
+clock trees, routing with no router marker, fill, the timing ECO stage, the
+power mesh and the block's IR share, the GDS and the hand-off views with their
+checks, the integration notes (`doc/integration.rst`, with the use of the
+spare cells and what changes in 1.2's SDC), the 1.1 functional ECO, and the
+1.2 layout with its breakdown of area and power (`runs/breakdown-1.2.rst`)
+and budget (`doc/plan.rst`, section Area and power budget), including its
+988 hold cells against the limit of 1,000.
 
 Open, each with its reason in the integration notes or a run record:
 
-- 1.2's hold cells: 1,542 against 1,000. About 470 sit at SRAM inputs, about
-  350 on short paths between domains that share scan_clk in shift mode, about
-  600 in the input ports' chains and about 110 on shift hops
-  (`runs/r12-trials.rst`).
-- The clean-checkout `make signoff` of all three releases, and with it the
-  release of 1.2.
+- 1.2's hold cells pass with little room (988 of 1,000). The input registers
+  of the ingress sit on a leaf about 20 ps after the rest of ch_clk, so each
+  in\_ port still carries a chain (292 cells). Moving them up the tree before
+  the scan reorder is untried. A later clock for the SRAMs' launching
+  registers cost more on shift hops than it saved (`runs/r12-second.rst`).
+- The slot tracker, the largest register group (3.58 mW), stays ungated. Its
+  words are 4 bits wide, and gating them needs a design-wide minimum of 4 bits,
+  which made 1,409 gates and 1,406 hold cells in a trial.
 - The bump array and the top level's 1.5% of the IR limit are our
   assumptions; the timing models cannot carry some exceptions; whether a
   top-level placer honours the LEF's OVERLAP shape has not been tried; the
@@ -91,34 +92,34 @@ Open, each with its reason in the integration notes or a run record:
   its run list is full (12 runs), so the clear at 65,535 runs only in `make
   r12-bench`, in both simulators. The 1.0 bench passes on the 1.1 RTL.
 - The llr_ready paths move by about 15 ps with unrelated placement changes
-  (`runs/pins-on-track.rst`). The slot tracker, the largest register group,
-  got no clock gate, most likely because synthesis found its enables late
-  (not traced).
+  (`runs/pins-on-track.rst`).
 - 1.1's ECO repair reached 48.2 ps on its new paths against its 60 ps aim.
 
 ## Targets and results
 
 Release 1.0 figures come from run fourth-signoff (commit 770a3a1), release
 1.1 figures from run eco1 (commit 4ed4a61), and release 1.2 figures from run
-r12-first-signoff (commit 73a04e4), unless the row names another run.
+r12-signoff (the clean-checkout `make signoff` of commit 7e90797), unless the
+row names another run. The 1.0 and 1.1 figures of run r12-signoff equal
+those.
 
 | Target | Limit | 1.0 | 1.1 | 1.2 |
 |---|---|---|---|---|
-| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk; 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.1 ps, TNS 0 |
+| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk; 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 |
 | Hold, all modes, SS and FF | 0 ps; 1.2 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) |
 | Power, TT, workload | 1.2 goal 60.6 mW | 63.8 mW | 63.8 mW | 57.8 mW |
-| Cell area (taps left out) | 1.2 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,204.0 um2, 46.9 of it spares |
-| Hold cells | 1.2 limit 1,000 | 2,418 | 2,418 | 1,542 (open) |
-| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 36,439 placed) |
-| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 314.6 ps late-derated at SS (292.0 ps mean) ps |
-| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 42.5 ps, 5.0 ps at SS |
-| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.36% VDD, 1.38% VSS at 57.8 mW |
-| SLVT share | 25% of cells | 1.2% | 1.1% | 3.9% (1,425 of 36,439) |
+| Cell area (taps left out) | 1.2 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares |
+| Hold cells | 1.2 limit 1,000 | 2,418 | 2,418 | 988 |
+| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 35,885 placed) |
+| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 310.0 ps late-derated at SS (288.0 ps mean) |
+| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS |
+| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW |
+| SLVT share | 25% of cells | 1.2% | 1.1% | 4.0% (1,442 of 35,885) |
 | Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) |
-| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 36,439 routed |
+| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) |
 | Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 |
 | Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same |
-| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 936 s, 22 steps, all three releases (fresh clone of 334046c) |
+| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) |
 
 ## Building and testing
 
