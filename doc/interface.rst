@@ -88,7 +88,8 @@ Code  Cause
 ====  ==========================================================================
 
 A dropped beat changes no count, sets ERROR.drop, increments DROP_COUNT and,
-if ERROR.drop was clear, loads ERROR_TAG. Any other beat is added into its
+if ERROR.drop was clear or is being cleared in the same core cycle (release
+1.3), loads ERROR_TAG. Any other beat is added into its
 column: each cell's count rises by the beat's sense bit. The order in which
 beats reach a column does not change the result, so ranks may arrive out of
 order, interleaved with other slots, and back to back on one column.
@@ -227,11 +228,16 @@ reset value are as in release 1.0, where DROP_COUNT is read-only and a write to
 it changes nothing.
 
 ERROR_TAG holds the tag of the first beat dropped since ERROR.drop was last
-cleared, and is loaded again by the first drop after the clear. A write of 1
-to ERROR.drop in the same core cycle as a new drop leaves ERROR.drop set. That
-clear is lost as a whole: ERROR_TAG keeps the tag it held and is not loaded with
-the new drop's tag, while DROP_COUNT counts the drop.
-DONE bits behave alike: a done event wins over a clear in the same cycle.
+cleared, and is loaded again by the first drop after the clear. Firmware reads
+ERROR_TAG and then writes 1 to ERROR.drop. A drop in the same core cycle as that
+write leaves ERROR.drop set and, from release 1.3, loads ERROR_TAG with its own
+tag, because the clear goes first as it does for DROP_COUNT. ERROR_TAG then
+names the drop that is still to be handled. A drop one core cycle earlier is
+cleared with the bit, and a later one sets the bit and loads the tag. In
+releases 1.0 to 1.2 the new drop's tag was lost in that cycle: ERROR_TAG kept
+the tag that firmware had just handled.
+DONE bits and the other ERROR bits keep the rule of release 1.0: an event wins
+over a clear in the same cycle, and the bit stays set.
 
 apb_irq is high while ``(DONE & IRQ_ENABLE[3:0]) != 0`` or while ERROR is not
 0 and IRQ_ENABLE[4] is set. It follows a change of DONE or ERROR within
@@ -253,7 +259,11 @@ Arm or abort against a beat of the same slot       The arm or abort takes effect
 APB table access against the mapper's fetch        The mapper's fetch goes first. The APB access waits and then
                                                    completes whole, before or after the fetch, never between halves.
 TABLE_HI write against a slot being started        The slot maps with the table as it stood at its fetch.
-DONE or ERROR clear against a new event            The event wins and the bit stays set. ERROR_TAG keeps its tag.
+DONE or ERROR clear against a new event            The event wins and the bit stays set.
+ERROR.drop clear against a drop (release 1.3)      The clear goes first, so ERROR.drop stays set and ERROR_TAG takes
+                                                   the new drop's tag. A drop one core cycle earlier is cleared, one
+                                                   later sets the bit and loads the tag. Up to 1.2 ERROR_TAG kept the
+                                                   old tag.
 DROP_COUNT clear against a drop (release 1.1)      The clear goes first and the drop is counted, so the count
                                                    reads 1. A drop one core cycle earlier is cleared, one later
                                                    counts on from 1.
@@ -366,4 +376,8 @@ Release  Change
 =======  =====================================================================================
 1.1      A write to DROP_COUNT clears it. In release 1.0 such a write completes without an
          error and changes nothing.
+1.2      None at the ports or in the registers. The block is laid out afresh with the function
+         of 1.1.
+1.3      A drop in the core cycle of an ERROR.drop clear loads ERROR_TAG with its own tag. In
+         releases 1.0 to 1.2 ERROR_TAG kept the tag of the drop that the clear acknowledged.
 =======  =====================================================================================
