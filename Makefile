@@ -194,3 +194,4 @@ include flow/views.mk
 -include tests/ir.mk
 include eco/eco.mk
 include r12/r12.mk
+include r13/r13.mk

@@ -20,6 +20,11 @@ foreach kind {Signal Power Ground Reset {Tie off} Analog Scan} {
 }
 lappend options -display_option {Nets/Clock true}
 lappend options -display_option {{Instances/Physical/Fill cell} false}
+# PICTURE_AREA: a box in um to draw in place of the whole block
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+
 set resolution 0.25
 if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
 save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Sign-off from a clean build: release 1.0 to GDS with the sign-off command and
 # the project's own checks, the release-1.1 ECO on that layout with its own
-# sign-off configuration and the same checks, and release 1.2, laid out afresh
-# beside 1.0, with its own. Every step runs; any miss fails.
+# sign-off configuration and the same checks, release 1.2, laid out afresh
+# beside 1.0, with its own, and the release-1.3 metal-only ECO on the 1.2
+# layout with its own. Every step runs; any miss fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,9 +14,11 @@ cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-7}
 eco_jobs=${SIGNOFF_ECO_JOBS:-8}
 r12_jobs=${SIGNOFF_R12_JOBS:-8}
+r13_jobs=${SIGNOFF_R13_JOBS:-8}
 out=build/signoff/summer_llr
 eco_out=build/signoff/summer_llr_eco1
 r12_out=build/signoff/summer_llr_r12
+r13_out=build/signoff/summer_llr_r13
 log_dir=build/signoff-steps
 mkdir -p "$log_dir"
 rm -f "$log_dir"/*.result
@@ -56,10 +59,12 @@ signoff_verdict() {
 step layout make flow-final &
 layout_10=$!
 step r12-layout make r12-flow
+step r13-layout make r13-flow
 wait "$layout_10"
 # the abstracts and pin tables first, since sign-off compares them with the committed copies
 step views-abstract make views-abstract
 step r12-views-abstract make r12-views-abstract
+step r13-views-abstract make r13-views-abstract
 
 # release 1.0: the own checks on the final layout with the sign-off extraction
 checks_10() {
@@ -112,6 +117,28 @@ checks_12() {
     step r12-bench make -k -j 4 r12-bench
 }
 
+# release 1.3: the same on the ECO's layout, with the layers it changed, and the
+# tag race seen failing on the 1.2 RTL
+checks_13() {
+    rm -f build/r13/reports/clock_check.rpt
+    step r13-clock-check make r13-clock-check CLOCK_CHECK_SPEF="$PWD/$r13_out/parasitics"
+    step r13-hold-check make r13-hold-check
+    step r13-scan-sim make r13-scan-sim
+    step r13-equiv make r13-equiv
+    step r13-occ-sim make r13-occ-sim
+    step r13-xcheck make r13-xcheck
+    step r13-vt-check make r13-vt-check
+    step r13-floorplan-check make r13-floorplan-check
+    step r13-ir-check make r13-ir-check R13_SIGNOFF="$r13_out"
+    step r13-worst-paths make r13-worst-paths R13_SIGNOFF="$r13_out"
+    step r13-views make r13-views VIEWS_PARASITICS=signoff R13_SIGNOFF="$r13_out"
+    step r13-lef-check-cases make r13-lef-check-cases
+    step r13-gds-layers make r13-gds-layers
+    step gds-layers-cases make gds-layers-cases
+    step r13-bench make -k -j 4 r13-bench
+    step r13-bench-fails-on-12 make r13-bench-fails-on-12
+}
+
 # the 1.0 sign-off run beside the ECO stage on the 1.0 database
 step signoff signoff_verdict signoff/summer_llr.toml "$out" "$jobs" &
 signoff_10=$!
@@ -130,9 +157,15 @@ checks_11 &
 checks_11_pid=$!
 step r12-signoff signoff_verdict signoff/summer_llr_r12.toml "$r12_out" "$r12_jobs"
 wait "$checks_11_pid"
-checks_12
 
-for config in summer_llr summer_llr_eco1 summer_llr_r12; do
+# then the 1.3 sign-off run beside the own checks of 1.2
+checks_12 &
+checks_12_pid=$!
+step r13-signoff signoff_verdict signoff/summer_llr_r13.toml "$r13_out" "$r13_jobs"
+wait "$checks_12_pid"
+checks_13
+
+for config in summer_llr summer_llr_eco1 summer_llr_r12 summer_llr_r13; do
     [ -f "$log_dir/verdict-$config.txt" ] && echo "$config: $(tail -1 "$log_dir/verdict-$config.txt")"
 done
 passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)

@@ -97,10 +97,12 @@ $(BENCH_DIR)/files.f: $(BENCH_FILES) $(BENCH_CELLS) $(BENCH_RTL)
 # -Os. It is compiled at -O0 instead, in about a minute, and the longest run
 # then takes about ten seconds.
 BENCH_BUILD_JOBS ?= 4
+# the sign-off bench's define: BENCH_VERILATOR_DEFINES=-DBENCH_PORTS_ONLY
+BENCH_VERILATOR_DEFINES ?=
 
 $(BENCH_DIR)/verilator/sim: $(BENCH_FILES) $(BENCH_CELLS) $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j $(BENCH_BUILD_JOBS) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j $(BENCH_BUILD_JOBS) $(BENCH_VERILATOR_DEFINES) \
 	  --build-jobs $(BENCH_BUILD_JOBS) -MAKEFLAGS OPT_FAST=-O0 \
 	  --top-module summer_llr_tb -Mdir $(BENCH_DIR)/verilator -o sim $^ > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_DIR)/verilator/build.log; exit 1; }
