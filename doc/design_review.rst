@@ -7,7 +7,9 @@ S4. The review of the implementation changes (the stock clock tree in place of
 the scripted spine, and the power mesh on M8 and M9 with its assumed bumps)
 found R14 to R16, and the review of the release-1.1 change (DROP_COUNT cleared
 by a write) found R17. The review of the release-1.2 clock structure, made from
-the requirements and the plan alone, found R18 to R24. Each row gives the failing case, its severity (S for wrong data, a missed
+the requirements and the plan alone, found R18 to R24, and the review of the
+release-1.3 change (a drop that meets an ERROR.drop clear loads ERROR_TAG)
+found R25. Each row gives the failing case, its severity (S for wrong data, a missed
 target or a blocked hand-off, M for a budget or closure risk), the fix that the
 plan specifies for the design, the run that covers it, and that run's outcome
 where it has been run. Bench runs are named as the testbench names them, and
@@ -367,6 +369,28 @@ sign-off checks by their group in the sign-off command.
        make r12-floorplan-check (chain list against the layout)
      - Passed: shift hold and crossings at sign-off, r12-scan-sim, and the
        chain list against the layout
+
+   * - R25
+     - S
+     - Release 1.3 loads ERROR_TAG with the tag of a drop that meets an
+       ERROR.drop clear. If the tag's load took the clear from anything but
+       the decode that clears ERROR.drop, a drop one cycle off the clear
+       would load a tag that the bit no longer stands for, or the drop of
+       the clear's own cycle would keep the old tag as in 1.2. A clear that
+       the bridge held through a core reset could also reach the tag after
+       the reset and load a stale drop's tag.
+     - The tag's load condition takes the clear from the same decoded pulse
+       that clears ERROR.drop (write to ERROR with data bit 0), so both see
+       the same core cycle. The core reset comes first in the tag register,
+       and a write during a core reset ends with apb_pslverr and never
+       reaches the core (R17).
+     - +test=error_tag_clear (make r13-bench, and at the end of
+       +test=mapping in sign-off's bench): a second drop swept across the
+       clear in steps shorter than a core cycle, and clears and drops
+       around a core reset; make r13-bench-fails-on-12 runs the same test
+       on the 1.2 RTL, where it must fail; sign-off's equiv and rtl checks
+       and make r13-equiv prove the ECO's netlist against the 1.3 RTL
+     - Pending the 1.3 runs
 
 A row counts as covered once its runs have passed, and the run records hold
 the figures. Later changes of the architecture get the same review before they

@@ -1211,6 +1211,38 @@ r12-second), 988 remain: 460 at SRAM inputs, 292 in the in\_ ports' chains,
 117 on shift hops, 70 in the apb\_ ports' chains and 49 elsewhere. What was
 tried against each is in runs/r12-trials.rst and runs/r12-second.rst.
 
+Release 1.3, a metal-only fix
+-----------------------------
+
+Release 1.3 changes one rule: a drop in the core cycle of an ERROR.drop clear
+loads ERROR_TAG with its own tag (*Summer-LLR interface*, section Where
+requests meet). Firmware reads ERROR_TAG before it clears the bit, so the tag
+that 1.2 kept in that cycle named a drop already handled. The RTL change is
+one term of the tag's load condition, ``drop && (!error[0] || error_clear[0])``
+(eco/rtl13.patch).
+
+The 1.2 masks are taken as released, so the fix is made in metal only, on the
+routed 1.2 database. In the 1.2 netlist the tag's twenty bits each take an
+OAI22 of a load net and a hold net, which come from one AO21 (``(drop &
+!error) | reset``) and one OR3 (``reset | !drop | error``). The clear already
+exists as two nets in error[0]'s next-state logic: the active-low decode of a
+write to ERROR and the inverted write data bit 0. One OAI21 of those two and
+error[0] gives ``!error | clear`` for the AO21, and an inverter gives its
+complement for the OR3. Both gates come from the spare cluster next to the
+slot tracker (cluster 15, 3.2 um from the gates it serves), so the fix adds no
+cell, moves none and leaves the fill as it is. Seven nets change pins and are
+routed again: the two new ones, the two clear nets and the two error[0] nets
+that gain or lose a load, and the cluster's tie net. The new path runs from
+the address registers through the decode into the tag registers inside one
+core_clk cycle with over 250 ps to spare, so no repair is needed.
+
+Release 1.3 keeps the goals of 1.2 (power at most 60.6 mW, cell area at most
+6,823.4 um2, setup slack at least 50 ps and hold slack at least 10 ps) and its
+limit of 1,000 hold cells. Its sign-off configuration holds the 1.2 layout
+with [frozen] (ports, placement, base layers, clock trees, pins, pin order and
+outline), allows no added, removed, moved or resized cell, and allows exactly
+the seven rerouted nets.
+
 Sizing with LANES
 -----------------
 
@@ -1233,3 +1265,8 @@ The RTL is frozen at commit 6eb1b34. Synthesis at the slow corner (``make
 synth``) gives 35,759 cells and 17,254 um2, of which 11,938 um2 are the nine
 SRAMs and 2,836 um2 the 9,724 registers. From here on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
+Changes since then are patches in eco/ on a copy of the frozen RTL. The 1.1
+patch clears DROP_COUNT by a write, and the 1.3 patch loads ERROR_TAG from a
+drop that meets an ERROR.drop clear. The reason for the 1.3 patch is the
+failing test +test=error_tag_clear, which the 1.2 RTL fails (make
+r13-bench-fails-on-12).

@@ -197,6 +197,15 @@ set out [open $eco_build/reports/eco13_nets.txt w]
 puts $out [join $touched \n]
 close $out
 
+proc wire_length {name} {
+  global block
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} { return 0.0 }
+  expr {double([$wire getLength]) / [$block getDefUnits]}
+}
+array set length_before {}
+foreach name $touched { set length_before($name) [wire_length $name] }
+
 # The base layers must not change: every cell keeps its master, place and orientation.
 proc cell_state {} {
   global block
@@ -218,7 +227,7 @@ global_route -end_incremental
 detailed_route -output_drc $eco_build/reports/eco13_route_drc.rpt -verbose 1
 
 if {[cell_state] ne $cells_before} { error "the routing changed a cell" }
-note "cells [llength $cells_before], none added, removed, moved or resized"
+note "instances [llength $cells_before] with fill and taps, none added, removed, moved or resized"
 
 detailed_route -check_only -output_drc $eco_build/reports/eco13_drc.rpt
 set handle [open $eco_build/reports/eco13_drc.rpt]
@@ -226,11 +235,9 @@ set route_markers [regexp -all -line {^violation type} [read $handle]]
 close $handle
 note "router markers $route_markers"
 
-# wire length of each touched net
+# wire length of each touched net, before and after
 foreach name $touched {
-  set wire [[$block findNet $name] getWire]
-  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
-  note [format "net %s %.2f um" $name [expr {double($length) / [$block getDefUnits]}]]
+  note [format "net %s %.2f um, %.2f um before" $name [wire_length $name] $length_before($name)]
 }
 
 write_db $eco_build/final.odb
@@ -239,10 +246,7 @@ write_verilog $eco_build/final.v
 
 # timing on the router's wires, extracted
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-foreach mode $modes {
-  set_mode $mode
-  note [format "%s setup %.1f ps, hold %.1f ps (extracted)" $mode [sta::worst_slack -max] [sta::worst_slack -min]]
-}
-set_mode [lindex $modes 0]
+note [format "func setup %.1f ps at the slow corner (the flow's extraction; sign-off times every scene)" \
+  [sta::worst_slack -max]]
 report_checks -through $inv_name/Y -path_delay max -digits 1 -format full_clock_expanded > $eco_build/reports/eco13_path.rpt
 report_checks -through $oai_name/Y -path_delay min -digits 1 >> $eco_build/reports/eco13_path.rpt

@@ -4,17 +4,17 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Cores, 15 in all. The sign-off function checks are the longest steps: those
-# of release 1.0 take 8 and those of release 1.2 on its patched copy 5,
-# throughout. The mutant draw of 1.2 took 1,455 s in a fresh clone, against
-# 1,016 s for 1.0's, and did not go faster on more cores. It holds no mutant in
-# the lines that the 1.1 patch changes, so CI leaves it out and make signoff
-# runs it. Release 1.1 has the RTL of 1.2 and a bench that 1.2's patch only
-# extends, so its function checks are left to make signoff too; CI runs its
-# bench in the simulator. The flows take 2 while the benches and the own
-# simulations take 2. Then the early sign-off run takes 2 and the other checks
-# of the placed designs 1 each.
+# of release 1.0 take 8 and those of release 1.3 on its patched copy 5,
+# throughout. The mutant draws of the patched copies took 1,455 s in a fresh
+# clone (1.2), against 1,016 s for 1.0's, and did not go faster on more cores,
+# so CI leaves them to make signoff. Releases 1.1 and 1.2 have the RTL of 1.3
+# but for one line, and benches that the later patches only extend, so their
+# sign-off function checks are left to make signoff too; CI runs their benches
+# in the simulator. The flows take 2 while the benches and the own simulations
+# take 2. Then the early sign-off run takes 2 and the other checks of the placed
+# designs 1 each.
 signoff_jobs=8
-r12_signoff_jobs=5
+patched_signoff_jobs=5
 bench_jobs=2
 export FLOW_THREADS=2
 early_jobs=2
@@ -59,19 +59,23 @@ step signoff-function signoff_step signoff/summer_llr.toml build/signoff/ci-func
     --only lock,design,bench,mutants,coverage -j "$signoff_jobs" &
 signoff_pid=$!
 
-# the same on release 1.2, the patched copy of the sources
-r12_function() {
-    make r12-sources && signoff_step signoff/summer_llr_r12.toml build/signoff/ci-r12-function \
-        --only lock,design,bench,coverage -j "$r12_signoff_jobs"
+# The same on release 1.3, whose patched copy holds every patch of 1.2 and the
+# 1.3 RTL and bench patches. The 1.2 copy differs from it by the one RTL line and
+# the tag race, so its sign-off function checks are left to make signoff.
+r13_function() {
+    make r13-sources && signoff_step signoff/summer_llr_r13.toml build/signoff/ci-r13-function \
+        --only lock,design,bench,coverage -j "$patched_signoff_jobs"
 }
-step r12-signoff-function r12_function &
-r12_signoff_pid=$!
+step r13-signoff-function r13_function &
+r13_signoff_pid=$!
 
 # function: the bench in both simulators, the own simulations
 function_group() {
     step bench make -k -j "$bench_jobs" bench-sim bench-verilator-extra BENCH_BUILD_JOBS=1
     step eco1-bench make -k -j "$bench_jobs" eco1-bench-sim
     step r12-bench make -k -j "$bench_jobs" r12-bench-sim
+    step r13-tag-race make -k -j "$bench_jobs" r13-bench-sim R13_BENCH_RUNS="+test=error_tag_clear +test=mapping"
+    step r13-bench-fails-on-12 make r13-bench-fails-on-12 BENCH_BUILD_JOBS=2
     step r12-hold-check-cases make r12-hold-check-cases
     step sram-wrapper sh tests/sram/run.sh tb/models build/ci/sram
     step occ-sim make occ-sim
@@ -101,7 +105,7 @@ step scan-sim make scan-sim
 step equiv-scan-cases make equiv-scan-cases
 step r12-equiv make r12-equiv R12_EQUIV_DESIGN=build/r12/6_placed.odb
 step r12-floorplan-check make r12-floorplan-check R12_LAYOUT=build/r12/6_placed.def
-wait "$early_pid" "$signoff_pid" "$r12_signoff_pid"
+wait "$early_pid" "$signoff_pid" "$r13_signoff_pid"
 
 passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)
 failures=($(grep -l '^FAIL' "$log_dir"/*.result | xargs -r -n 1 basename | sed 's/\.result$//'))
