@@ -750,6 +750,53 @@ the chain's other links. A spare flip-flop that a fix takes into use is
 therefore not scanned, and the test coverage report of that release must
 count it as an unscanned flop.
 
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of the register interface: a drop in the core
+cycle of an ERROR.drop clear loads ERROR_TAG with its own tag (*Summer-LLR
+interface*, sections APB, Where requests meet and Changes between releases).
+Firmware that reads ERROR_TAG and then clears ERROR.drop now finds the new
+drop's tag when the bit stays set. Nothing else changes at the ports or in the
+register map.
+
+The fix is made in metal only on the released 1.2 layout (make r13-flow,
+flow/eco13.tcl, runs/r13-eco.rst). Two spare gates of cluster 15,
+spare_15_3 (OAI21) and spare_15_6 (inverter), take the clear into the tag
+registers' load condition. No cell is added, removed, moved or resized, the
+fill is that of 1.2, and seven nets are routed again. The sign-off run holds
+ports, placement, base layers, clock trees, pins, pin order and outline
+against the 1.2 final DEF ([frozen] in signoff/summer_llr_r13.toml).
+
+The masks of these twelve layers differ between the 1.2 and 1.3 GDS, and are
+the ones to order (``make r13-gds-layers``, runs/gds-layers-1.3.rst):
+
+=========  ==========================================
+Layers     GDS layer/datatype
+=========  ==========================================
+M2 to M7   20/0, 30/0, 40/0, 50/0, 60/0, 70/0
+V1 to V6   21/0, 25/0, 35/0, 45/0, 55/0, 65/0
+=========  ==========================================
+
+M1 has 28 shapes changed, the bottom enclosures of V1 vias on the spares'
+pins, but its mask is that of 1.2. Every layer below M1 (well, fin, gate,
+active, the select and Vt layers, LIG, LISD and V0), M8, M9 and the pin and
+label layers are those of 1.2.
+
+The LEF and the pin table rebuilt from the 1.3 layout equal the committed
+ones, so the top level keeps its abstract, pin order and SDC, which are those
+of 1.2 (r12/sdc). The clock trees are those of 1.2, and so are the boundary
+files. The netlist, the SPEF, the timing models and the GDS are those of 1.3
+and replace those of 1.2. The models moved from 1.2's by at most 0.07 ps,
+since only seven short nets changed. Read back and compared with block timing,
+they agree with the block within 0.3 ps on the in\_, llr\_ and apb\_ ports,
+as 1.2's do (make r13-views, run r13-first-signoff's extraction).
+
+The two spares are marked in *Summer-LLR spare cells* (doc/spares.rst, make
+r13-spare-list). Cluster 15 keeps ten free cells, and 334 spare gates and
+flip-flops remain for a later fix. Neither used spare is a flop, so the scan
+chains and the test coverage are those of 1.2.
+
 Open items
 ----------
 
@@ -763,7 +810,7 @@ Open items
 - The SRAM views are typical-only, so every timing and power figure that
   passes through them is an estimate.
 - Checks that sign-off did not apply: antenna (the kit has no antenna rules),
-  frozen (release 1.0, which has no start layout; release 1.1 applies it),
+  frozen (release 1.0, which has no start layout; releases 1.1 to 1.3 apply it),
   levels (no hardened block). ASAP7 has no LVS deck, so LVS
   traces metal and vias to the cells' pins without extracting devices.
 - Three control mutants (lost resets 103, 107 and 109) survive, since no test
