@@ -50,3 +50,20 @@ summer_llr_r12,setup_slack_ns,0.102861
 summer_llr_r12,synth_cells,31594
 summer_llr_r12,timed_endpoints,73342
 summer_llr_r12,wire_length_um,320264
+summer_llr_r13,bench_ingress_permille,1000
+summer_llr_r13,bench_ingress_stall_cycles,0
+summer_llr_r13,bench_map_cycles,256
+summer_llr_r13,bench_peak_cycles_per_kbeat,1000
+summer_llr_r13,cell_area_um2,6160.82
+summer_llr_r13,core_area_um2,47123.7
+summer_llr_r13,die_area_um2,49018
+summer_llr_r13,excepted_endpoints,15713
+summer_llr_r13,exceptions,49
+summer_llr_r13,hold_slack_ns,0.012276
+summer_llr_r13,max_delays_ns,19.2778
+summer_llr_r13,period_ns,0.888889
+summer_llr_r13,power_mw,57.8313
+summer_llr_r13,setup_slack_ns,0.102874
+summer_llr_r13,synth_cells,31571
+summer_llr_r13,timed_endpoints,73342
+summer_llr_r13,wire_length_um,320293

@@ -11,19 +11,20 @@ SRAMs and one 256x64 table SRAM, signed off in functional, scan shift and
 at-speed capture modes.
 
 
-<img src="doc/images/final-1.2.png" alt="Routed layout of release 1.2" width="480">
+<img src="doc/images/final-1.3.png" alt="Routed layout of release 1.3" width="480">
 
-The routed layout of release 1.2 (`make r12-flow` at commit 7e90797, run
-r12-signoff): the L outline of 1.0 with the decoder's notch in the
-northeast, the west-leg banks in the northwest, the south-leg banks in the
-southeast and the table SRAM near the inner corner, the standard cells in grey
-and the clock nets in colour. The small groups in the open areas of the L are
-the spare-cell clusters. Fill cells and signal wires are hidden. The 1.0
-picture is `doc/images/final.png`.
+The routed layout of release 1.3 (`make r13-flow`, run r13-first-signoff):
+the 1.2 layout with the metal-only fix, whose two spare gates (spare_15_3 and
+spare_15_6, beside the slot tracker) are ringed in red. The L outline of 1.0
+has the decoder's notch in the northeast, the west-leg banks in the
+northwest, the south-leg banks in the southeast and the table SRAM near the
+inner corner. Standard cells are grey and clock nets in colour, and fill cells
+and signal wires are hidden. The pictures of 1.2 and 1.0 are
+`doc/images/final-1.2.png` and `doc/images/final.png`.
 
 ## Status
 
-Three releases stand side by side, each built from committed files by `make`.
+Four releases stand side by side, each built from committed files by `make`.
 
 - **Release 1.0** is commit 770a3a1, signed off by `signoff run --release`
   with nothing open (`runs/release-1.0.rst`) and by a clean-checkout `make
@@ -50,16 +51,32 @@ Three releases stand side by side, each built from committed files by `make`.
   commit 44611c0.** Power fell from 63.8 to 57.8 mW, cell area from 6,823.4
   to 6,160.8 um2 with the spares, and hold cells from 2,418 to 988.
 
+- **Release 1.3** changes one rule of 1.2: a write of 1 to ERROR.drop in
+  the core cycle of a new drop now loads ERROR_TAG with the new drop's tag,
+  where 1.0 to 1.2 kept the old one (*Summer-LLR interface*, Where requests
+  meet). It is a metal-only ECO on the routed 1.2 database (`r13/r13.mk`,
+  `flow/eco13.tcl`, `eco/rtl13.patch`, `eco/bench13.patch`,
+  `signoff/summer_llr_r13.toml`). Two spare gates take the clear into the tag's
+  load condition, no cell is added, removed, moved or resized, and seven nets
+  are routed again. Only metal and via masks change, M2 to M7 and V1 to V6
+  (`runs/gds-layers-1.3.rst`). Its sign-off run on the working build passed
+  every check but the record, which had no 1.3 row yet, with [frozen]
+  placement and base layers passing (run r13-first-signoff,
+  `runs/r13-eco.rst`).
+
 From the committed scripts, the clean-checkout run rebuilt the 1.0 and 1.1
 final DEFs byte for byte as before, and the 1.2 layout came out byte for byte
 the same as in two earlier folders (run r12-second).
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review
-table (`doc/design_review.rst`, R1 to R24 and S1 to S4, R18 to R24 from the
-review of the 1.2 clock structure), the RTL (frozen at commit 6eb1b34, locked
-since 1.0, with the 1.1 patch locked too), the reference model and the
-self-checking testbench (13 runs, 14 in 1.1 and 15 in 1.2, whose patch adds a
-clear meeting a drop at 65,535), the OCC simulation (with the assertion that
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, where the
+1.2 rule "ERROR_TAG keeps its tag" against a same-cycle clear is changed in
+1.3) and its review table (`doc/design_review.rst`, R1 to R25 and S1 to S4,
+R18 to R24 from the review of the 1.2 clock structure, R25 from that of the
+1.3 change), the RTL (frozen at commit 6eb1b34, locked since 1.0, with the
+1.1 and 1.2 patches locked too, and the 1.3 patch), the reference model and
+the self-checking testbench (13 runs, 14 in 1.1, 15 in 1.2, whose patch adds
+a clear meeting a drop at 65,535, and 16 in 1.3, whose patch adds the tag race
+error_tag_clear, also at the end of the mapping run for sign-off), the OCC simulation (with the assertion that
 no scan_clk edge reaches a PLL domain while scan_en is low), the four-state
 and scan shift simulations, the equivalence proofs of the placed and the
 final netlists (1.2 with the clock-gating hints), constraints for the three
@@ -68,12 +85,23 @@ track, scan with chains restitched by clock leaf (by arrival in 1.2), the
 clock trees, routing with no router marker, fill, the timing ECO stage, the
 power mesh and the block's IR share, the GDS and the hand-off views with their
 checks, the integration notes (`doc/integration.rst`, with the use of the
-spare cells and what changes in 1.2's SDC), the 1.1 functional ECO, and the
-1.2 layout with its breakdown of area and power (`runs/breakdown-1.2.rst`)
-and budget (`doc/plan.rst`, section Area and power budget), including its
-988 hold cells against the limit of 1,000.
+spare cells, what changes in 1.2's SDC and the masks that 1.3 changes), the
+1.1 functional ECO, the 1.2 layout with its breakdown of area and power
+(`runs/breakdown-1.2.rst`) and budget (`doc/plan.rst`, section Area and power
+budget), including its 988 hold cells against the limit of 1,000, and the 1.3
+metal-only ECO with its per-layer GDS comparison.
 
 Open, each with its reason in the integration notes or a run record:
+
+- Release 1.3 is not yet released: `signoff run --release` on it and the
+  clean-checkout `make signoff` of all four releases have not been run to
+  their end at this commit.
+- The 1.3 tag race at the ports: the sweep across the reset's release also
+  accepts the 1.2 outcome, so there only the same-cycle sweep and the replay
+  after a reset tell the releases apart. A refused clear carried out just
+  after the release would not show at the ports, and only ERROR bit 0 is
+  raced, one drop a step (`runs/r13-eco.rst`). The twelve sign-off runs take
+  33 to 38 s together under load, close to sign-off's 40 s.
 
 - 1.2's hold cells pass with little room (988 of 1,000). The input registers
   of the ingress sit on a leaf about 20 ps after the rest of ch_clk, so each
@@ -98,28 +126,31 @@ Open, each with its reason in the integration notes or a run record:
 ## Targets and results
 
 Release 1.0 figures come from run fourth-signoff (commit 770a3a1), release
-1.1 figures from run eco1 (commit 4ed4a61), and release 1.2 figures from run
-r12-signoff (the clean-checkout `make signoff` of commit 7e90797), unless the
-row names another run. The 1.0 and 1.1 figures of run r12-signoff equal
-those.
+1.1 figures from run eco1 (commit 4ed4a61), release 1.2 figures from run
+r12-signoff (the clean-checkout `make signoff` of commit 7e90797), and release
+1.3 figures from run r13-first-signoff (the 1.3 layout of commit 75c6f2c,
+which later commits rebuild byte for byte), unless the row names another run.
+The 1.0 and 1.1 figures of run r12-signoff equal those.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|---|
-| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk; 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 |
-| Hold, all modes, SS and FF | 0 ps; 1.2 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) |
-| Power, TT, workload | 1.2 goal 60.6 mW | 63.8 mW | 63.8 mW | 57.8 mW |
-| Cell area (taps left out) | 1.2 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares |
-| Hold cells | 1.2 limit 1,000 | 2,418 | 2,418 | 988 |
-| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 35,885 placed) |
-| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 310.0 ps late-derated at SS (288.0 ps mean) |
-| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS |
-| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW |
-| SLVT share | 25% of cells | 1.2% | 1.1% | 4.0% (1,442 of 35,885) |
-| Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) |
-| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) |
-| Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 |
-| Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same |
-| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|---|
+| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk; 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 | +102.9 ps, TNS 0; the new tag path +278 ps |
+| Hold, all modes, SS and FF | 0 ps; 1.2 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) |
+| Power, TT, workload | 1.2 goal 60.6 mW | 63.8 mW | 63.8 mW | 57.8 mW | 57.8 mW |
+| Cell area (taps left out) | 1.2 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares | 6,160.8 um2 (two spares in use) |
+| Cells added, removed, moved, resized; nets rerouted | 1.3 goals 0 and exactly 7 | | 95, 62, 0, 0; 210 | (new layout) | 0, 0, 0, 0; 7 |
+| Masks changed | 1.3: metal and via only | | full set | full set | 12: M2 to M7, V1 to V6 |
+| Hold cells | 1.2 limit 1,000 | 2,418 | 2,418 | 988 | 988 |
+| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 35,885 placed) | 2 in use, 334 gates and flops free |
+| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 310.0 ps late-derated at SS (288.0 ps mean) | the 1.2 trees, unchanged |
+| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS | the same as 1.2 |
+| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.34% VDD, 1.38% VSS at 57.8 mW |
+| SLVT share | 25% of cells | 1.2% | 1.1% | 4.0% (1,442 of 35,885) | 4.0% |
+| Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) | unchanged |
+| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with |
+| Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same | the same |
+| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) | not measured at this commit |
 
 ## Building and testing
 
@@ -129,23 +160,28 @@ The test command, which CI runs from a fresh clone, is
 
 It runs, side by side on pinned core counts, the sign-off command's function
 checks of release 1.0 (lock, design, bench, coverage, mutants) and of release
-1.2 on its patched copy (the same without mutants), the testbench runs in both simulators, the 1.1 and
-1.2 benches in the simulator, the own simulations and check cases, and the
-1.0 and 1.2 flows through placement, then the checks of the placed designs,
-the equivalence proofs, the scan shift simulation and the early sign-off run.
-It ends with a line `ci: N passed, N failed`. CI leaves out the sign-off
-function checks of 1.1, since 1.1 has the RTL of 1.2 and a bench that the
-1.2 patch only extends, and 1.2's mutant draw, which took 1,455 s in a fresh
-clone whatever its cores and holds no mutant in the lines that the 1.1 patch
-changes; `make signoff` and the 1.2 sign-off run cover both.
+1.3 on its patched copy (the same without mutants), the testbench runs in
+both simulators, the 1.1 and 1.2 benches and the 1.3 tag race in the
+simulator, the 1.3 bench against the 1.2 RTL (which must fail), the own
+simulations and check cases, and the 1.0 and 1.2 flows through placement,
+then the checks of the placed designs, the equivalence proofs, the scan shift
+simulation and the early sign-off run. It ends with a line `ci: N passed, N
+failed`. CI leaves out the sign-off function checks of 1.1 and 1.2, since
+their RTL differs from 1.3's by one line and their benches are ones that the
+later patches only extend, and the mutant draws of the patched copies, which
+took 1,455 s in a fresh clone whatever the cores; `make signoff` covers
+them. The 1.3 ECO stage needs the routed 1.2 layout, so it runs only in `make
+signoff` and `make r13-flow`.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `make place`, `make flow-final` | release 1.0: synthesis, placement, and the rest to GDS, picture and clock check |
-| `make signoff` | everything, for all three releases: the layouts, the sign-off runs and every own check |
+| `make signoff` | everything, for all four releases: the layouts, the sign-off runs and every own check |
 | `make eco1-flow` | release 1.1: the patched copy, its synthesis and the ECO on build/flow/final.odb, in build/eco1 |
 | `make r12-flow` | release 1.2: the patched copy, synthesis with clock gating and every stage with the variant's hooks, in build/r12 |
-| `make eco1-bench eco1-equiv ...`, `make r12-bench r12-equiv ...` | the bench and own checks of 1.1 and 1.2 (every `eco1-` target of `eco/eco.mk`, every `r12-` target of `r12/r12.mk`) |
+| `make r13-flow` | release 1.3: the patched copy, its synthesis and the metal-only ECO on build/r12/final.odb, with GDS and pictures, in build/r13 |
+| `make eco1-bench eco1-equiv ...`, `make r12-bench r12-equiv ...`, `make r13-bench r13-equiv ...` | the bench and own checks of 1.1, 1.2 and 1.3 (every `eco1-` target of `eco/eco.mk`, `r12-` target of `r12/r12.mk` and `r13-` target of `r13/r13.mk`) |
+| `make r13-gds-layers`, `make r13-bench-fails-on-12` | the GDS layers that 1.3 changes, all metal or via, and the tag race failing on the 1.2 RTL |
 | `make r12-hold-check` | the hold cells of the 1.2 layout by class, at most 1,000 |
 | `make r12-breakdown`, `make r12-spare-list` | the area, power, Vt and hold breakdown of a 1.2 sign-off run, and the list of spare cells |
 | `make views`, `make views-commit` | the hand-off views, read back, and the copy of the rebuilt LEF and pin table |
@@ -153,7 +189,7 @@ changes; `make signoff` and the 1.2 sign-off run cover both.
 | `make occ-sim xcheck scan-sim equiv` | the own simulations and the equivalence proof |
 | `make floorplan-check vt-check clock-check` | floorplan, pin, scan, Vt and clock targets |
 | `make ir-check ir-weak` | each rail of a sign-off run against the block's IR share |
-| `make check-cases ir-check-cases r12-hold-check-cases` | every own check on its bad inputs |
+| `make check-cases ir-check-cases r12-hold-check-cases gds-layers-cases` | every own check on its bad inputs |
 
 Build products go to `build/`, which should be a link to a folder outside the
 checkout (for example under /var/cache).
