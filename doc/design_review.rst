@@ -390,7 +390,12 @@ sign-off checks by their group in the sign-off command.
        around a core reset; make r13-bench-fails-on-12 runs the same test
        on the 1.2 RTL, where it must fail; sign-off's equiv and rtl checks
        and make r13-equiv prove the ECO's netlist against the 1.3 RTL
-     - Pending the 1.3 runs
+     - Passed: make r13-bench (32 runs in both simulators), make
+       r13-bench-fails-on-12 (the 1.2 RTL fails on ERROR_TAG), and
+       sign-off's bench, gatesim, equiv and rtl checks in the 1.3 release
+       run. At the ports the release sweep also accepts the 1.2 outcome, so
+       there only the same-cycle sweep and its replay after a reset tell the
+       releases apart (runs/r13-eco.rst)
 
 A row counts as covered once its runs have passed, and the run records hold
 the figures. Later changes of the architecture get the same review before they

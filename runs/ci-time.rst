@@ -72,3 +72,16 @@ A fresh clone of commit dcd24cc passed ``.ci/run`` with an empty HOME:
 machine with the last nine minutes of the 1.2 release run, so the figure is
 an upper bound. The OCC simulation with its scan-leg assertion runs in the
 steps occ-sim and check-cases.
+
+Release 1.3
+-----------
+
+CI now runs the sign-off function checks of 1.3 on its patched copy in
+place of 1.2's, the tag race (error_tag_clear and mapping) in the simulator,
+and ``make r13-bench-fails-on-12``, which builds the 1.3 bench with
+BENCH_PORTS_ONLY on the 1.2 RTL in Verilator and requires its ERROR_TAG
+failure. A fresh clone of commit faf19fb passed ``.ci/run`` with an empty
+HOME: ``ci: 24 passed, 0 failed`` in 1,100 s. The 1.3 sign-off function
+checks were the long pole (1,100 s), then the 1.0 ones (1,026 s) and the
+early sign-off run (591 s); the new steps took 1 s and 56 s. The run shared
+the machine with the 1.3 release run, so the figure is an upper bound.

@@ -248,3 +248,13 @@ The record of each run is the file of its name in this folder.
      - 0 router markers, 0 (sign-off routing and drc)
      - 35,885
      - 6,161 cells, 11,938 macros
+   * - r13-first-signoff
+     - 75c6f2c
+     - release 1.3, the metal-only ECO on the 1.2 layout, and its sign-off run with the 1.2 bench; every check but record passes, [frozen] placement and base layers with 0 changes, 7 nets rerouted
+     - +102.9
+     - 0
+     - +12.3
+     - incremental, 7 nets
+     - 0 router markers, 0 (sign-off routing and drc)
+     - 35,885 (the 1.2 cells)
+     - 6,161 cells, 11,938 macros
