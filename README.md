@@ -62,11 +62,19 @@ Four releases stand side by side, each built from committed files by `make`.
   (`runs/gds-layers-1.3.rst`). Its sign-off run on the working build passed
   every check but the record, which had no 1.3 row yet, with [frozen]
   placement and base layers passing (run r13-first-signoff,
-  `runs/r13-eco.rst`).
+  `runs/r13-eco.rst`). `signoff run --release` on the 1.3 configuration
+  then gave `SIGNOFF PASS summer_llr_r13: 31 passed` with nothing open, the
+  1.3 bench included (`runs/release-1.3.rst`). **Release 1.3 is commit
+  faf19fb**, at which the checkout stood for that run (the working tree held
+  document edits only), and which records the 1.3 figures. Power, area and
+  slack are those of 1.2, and every own check of 1.2 passes on the 1.3
+  layout.
 
-From the committed scripts, the clean-checkout run rebuilt the 1.0 and 1.1
-final DEFs byte for byte as before, and the 1.2 layout came out byte for byte
-the same as in two earlier folders (run r12-second).
+From the committed scripts, the clean-checkout run r12-signoff rebuilt the
+1.0 and 1.1 final DEFs byte for byte as before, and the 1.2 layout came out
+byte for byte the same as in two earlier folders (run r12-second). The
+clean-checkout build of 1.3, before it was killed, rebuilt the 1.0, 1.1, 1.2
+and 1.3 final DEFs byte for byte equal to the working build's.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, where the
 1.2 rule "ERROR_TAG keeps its tag" against a same-cycle clear is changed in
@@ -93,9 +101,11 @@ metal-only ECO with its per-layer GDS comparison.
 
 Open, each with its reason in the integration notes or a run record:
 
-- Release 1.3 is not yet released: `signoff run --release` on it and the
-  clean-checkout `make signoff` of all four releases have not been run to
-  their end at this commit.
+- The clean-checkout `make signoff` of all four releases has not been run
+  to its end. A first one, started beside the 1.3 release run, was killed by
+  the out-of-memory killer in the 1.0 sign-off run, after all four layouts
+  had come out byte for byte equal to the working build's
+  (`runs/release-1.3.rst`). The rerun takes about four hours on its own.
 - The 1.3 tag race at the ports: the sweep across the reset's release also
   accepts the 1.2 outcome, so there only the same-cycle sweep and the replay
   after a reset tell the releases apart. A refused clear carried out just
@@ -129,7 +139,8 @@ Release 1.0 figures come from run fourth-signoff (commit 770a3a1), release
 1.1 figures from run eco1 (commit 4ed4a61), release 1.2 figures from run
 r12-signoff (the clean-checkout `make signoff` of commit 7e90797), and release
 1.3 figures from run r13-first-signoff (the 1.3 layout of commit 75c6f2c,
-which later commits rebuild byte for byte), unless the row names another run.
+which later commits rebuild byte for byte; the release run of faf19fb gave
+the same), unless the row names another run.
 The 1.0 and 1.1 figures of run r12-signoff equal those.
 
 | Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 |
@@ -150,7 +161,7 @@ The 1.0 and 1.1 figures of run r12-signoff equal those.
 | Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with |
 | Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same | the same |
-| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) | not measured at this commit |
+| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) | 1,100 s, 24 steps (fresh clone of faf19fb, beside the 1.3 release run) |
 
 ## Building and testing
 
