@@ -1228,8 +1228,9 @@ OAI22 of a load net and a hold net, which come from one AO21 (``(drop &
 exists as two nets in error[0]'s next-state logic: the active-low decode of a
 write to ERROR and the inverted write data bit 0. One OAI21 of those two and
 error[0] gives ``!error | clear`` for the AO21, and an inverter gives its
-complement for the OR3. Both gates come from the spare cluster next to the
-slot tracker (cluster 15, 3.2 um from the gates it serves), so the fix adds no
+complement for the OR3. Both gates come from the nearest spare cluster
+(cluster 15, at the register block's centre, 3.2 um from the gates it
+serves), so the fix adds no
 cell, moves none and leaves the fill as it is. Seven nets change pins and are
 routed again: the two new ones, the two clear nets and the two error[0] nets
 that gain or lose a load, and the cluster's tie net. The new path runs from

@@ -32,8 +32,11 @@ The stage finds every one of these cells from the registers that they serve
 and stops if a master or a connection is not what it expects, so it cannot
 run on another layout by mistake. It then picks the nearest cluster that has a
 free OAI21 and a free inverter (every input on the cluster's tie net, no output
-net). Cluster 15 is one of the clusters placed at the tracker's centre, 3.2 um
-from the four gates that the fix joins. Its OAI21 and its first inverter were
+net). Cluster 15 is the first of the two clusters placed at the centre of the
+register block's cells (core_regs). The tracker's error logic was placed
+beside the register block, whose decode drives it, so the cluster lies 3.2 um
+from the four gates that the fix joins. The three clusters at the tracker's
+own centre lie 23 to 37 um away, to the west. Its OAI21 and its first inverter were
 the obvious choice, since the fix needs exactly one of each. A NOR2 for the
 clear alone would have needed a third gate. The spares and the tie net are
 dont_touch, which also bars a change of their pins, so the stage lifts that

@@ -15,7 +15,8 @@ at-speed capture modes.
 
 The routed layout of release 1.3 (`make r13-flow`, run r13-first-signoff):
 the 1.2 layout with the metal-only fix, whose two spare gates (spare_15_3 and
-spare_15_6, beside the slot tracker) are ringed in red. The L outline of 1.0
+spare_15_6, beside the register block and the tracker's error logic) are
+ringed in red. The L outline of 1.0
 has the decoder's notch in the northeast, the west-leg banks in the
 northwest, the south-leg banks in the southeast and the table SRAM near the
 inner corner. Standard cells are grey and clock nets in colour, and fill cells
