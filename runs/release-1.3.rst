@@ -59,5 +59,8 @@ those of the working build byte for byte. It had also passed the 1.0 own
 checks that need no sign-off output, and r13-layout and r13-views-abstract.
 Two sign-off runs do not fit side by side in 47 GB. A clean-checkout ``make
 signoff`` of all four releases takes about four hours on its own, so it was
-restarted only after this run and had not ended when these records were
-written.
+restarted only after this run, from a fresh clone of faf19fb on an empty
+build link. When these records were last written it had given SIGNOFF PASS
+for 1.0 (30 passed) and 1.1 (31 passed), every own check of both that had
+ended had passed, and the 1.2 sign-off run was under way. That is progress,
+not a result: the run had not ended.
