@@ -195,3 +195,4 @@ include flow/views.mk
 include eco/eco.mk
 include r12/r12.mk
 include r13/r13.mk
+include r14/r14.mk

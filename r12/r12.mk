@@ -5,13 +5,16 @@
 
 R12_BUILD ?= build/r12
 R12_SRC = $(R12_BUILD)/src
-R12_PATCHES = eco/rtl.patch eco/bench.patch eco/bench12.patch
+R12_PATCHES ?= eco/rtl.patch eco/bench.patch eco/bench12.patch
 R12_RTL = $(R12_SRC)/rtl/summer_llr.sv $(filter-out $(R12_SRC)/rtl/summer_llr.sv,$(patsubst %,$(R12_SRC)/%,$(sort $(wildcard rtl/*.sv))))
-R12_SETTINGS = flow/settings.tcl flow/r12/settings.tcl
+# The variant's settings file; a later release reuses these rules with its own,
+# which sources this one (r14/r14.mk)
+R12_VARIANT ?= flow/r12/settings.tcl
+R12_SETTINGS = flow/settings.tcl $(sort flow/r12/settings.tcl $(R12_VARIANT))
 R12_SYNTH_SCRIPT = tools/synth_r12.tcl
 R12_STAGE_FILES = $(filter-out flow/r12/settings.tcl,$(wildcard flow/r12/*.tcl))
 # 1.2's own constraints: copies of the 1.0 files, and shift.sdc with one more exception
-R12_SDC_DIR = r12/sdc
+R12_SDC_DIR ?= r12/sdc
 R12_SDC_FILES = $(sort $(wildcard $(R12_SDC_DIR)/*.sdc $(R12_SDC_DIR)/*.tcl))
 
 .PHONY: r12-sources r12-synth r12-place r12-cts r12-route r12-final r12-flow
@@ -32,7 +35,7 @@ r12-sources: $(R12_SRC)/applied
 # The 1.0 stage rules on the variant's folder. The stages call the variant's hooks
 # through FLOW_VARIANT, and its settings and scripts are inputs of every stage.
 R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_BUILD) RTL="$(R12_RTL)" SYNTH_SCRIPT=$(R12_SYNTH_SCRIPT) \
-  SETTINGS="$(R12_SETTINGS) $(R12_STAGE_FILES)" FLOW_VARIANT=$(abspath flow/r12/settings.tcl) \
+  SETTINGS="$(R12_SETTINGS) $(R12_STAGE_FILES)" FLOW_VARIANT=$(abspath $(R12_VARIANT)) \
   SDC=$(R12_SDC_DIR)/func.sdc SDC_FILES="$(R12_SDC_FILES)"
 
 r12-synth: r12-sources
@@ -55,11 +58,15 @@ R12_SIGNOFF ?= build/signoff/summer_llr_r12
 r12-views r12-views-abstract: r12-%:
 	$(MAKE) --no-print-directory -f eco/views.mk $* BUILD=$(R12_BUILD) VIEWS_SIGNOFF=$(R12_SIGNOFF) \
 	  VIEWS_PARASITICS=$(VIEWS_PARASITICS) SDC_DIR=$(R12_SDC_DIR) SETTINGS="$(R12_SETTINGS)" \
-	  FLOW_VARIANT=$(abspath flow/r12/settings.tcl) FLOW_BUILD=$(abspath $(R12_BUILD))
+	  FLOW_VARIANT=$(abspath $(R12_VARIANT)) FLOW_BUILD=$(abspath $(R12_BUILD))
 
 # The own checks of make signoff on the 1.2 layout, or on another of its stages
 # (CI: R12_LAYOUT=build/r12/6_placed.def)
 R12_CHECKS = $(R12_BUILD)/checks
+# A file defining the core period ahead of the OCC and four-state benches, for a
+# grade whose core_clk differs (r14/r14.mk); empty for 1.2
+OCC_DEFINES ?=
+XCHECK_DEFINES ?=
 R12_HOLD_LIMIT = 1000
 R12_LAYOUT ?= $(R12_BUILD)/final.def
 R12_EQUIV_DESIGN ?= $(R12_LAYOUT:.def=.odb)
@@ -82,12 +89,12 @@ r12-scan-sim: $(R12_BUILD)/final.def
 
 r12-occ-sim: $(R12_SRC)/applied
 	@$(MAKE) --no-print-directory occ-sim CHECKS_BUILD=$(R12_CHECKS) OCC_MODEL=$(R12_SRC)/rtl/occ.sv \
-	  OCC_SOURCES="tests/occ/pulse_monitor.sv tests/occ/occ_tb.sv $(addprefix $(R12_SRC)/rtl/,occ.sv occ_ctrl.sv \
+	  OCC_SOURCES="$(OCC_DEFINES) tests/occ/pulse_monitor.sv tests/occ/occ_tb.sv $(addprefix $(R12_SRC)/rtl/,occ.sv occ_ctrl.sv \
 	  clock_gate.sv clock_mux.sv sync_cell.sv hold_low_reg.sv)"
 
 r12-xcheck: $(R12_SRC)/applied
 	@$(MAKE) --no-print-directory xcheck CHECKS_BUILD=$(R12_CHECKS) \
-	  XCHECK_SOURCES="tests/xcheck/xcheck_tb.sv $(R12_RTL) $(R12_SRC)/tb/models/fakeram_256x128.v $(R12_SRC)/tb/models/fakeram_256x64.v"
+	  XCHECK_SOURCES="$(XCHECK_DEFINES) tests/xcheck/xcheck_tb.sv $(R12_RTL) $(R12_SRC)/tb/models/fakeram_256x128.v $(R12_SRC)/tb/models/fakeram_256x64.v"
 
 r12-vt-check: $(R12_BUILD)/final.def
 	@$(MAKE) --no-print-directory vt-check VT_DESIGN=$(R12_BUILD)/final.def

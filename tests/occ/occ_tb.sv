@@ -3,7 +3,13 @@
 
 module occ_tb;
 
+  // core_clk's period in ps: 1.125 GHz, or the period that a file ahead of this
+  // one defines for another grade (tests/occ/period_800.sv)
+`ifdef OCC_CORE_PERIOD
+  localparam real CORE_PERIOD = `OCC_CORE_PERIOD;
+`else
   localparam real CORE_PERIOD = 888.889;
+`endif
   localparam real CH_PERIOD = 1250.0;
   localparam real PCLK_PERIOD = 4000.0;
   localparam real SCAN_PERIOD = 10000.0;
