@@ -1244,6 +1244,118 @@ with [frozen] (ports, placement, base layers, clock trees, pins, pin order and
 outline), allows no added, removed, moved or resized cell, and allows exactly
 the seven rerouted nets.
 
+Release 1.4, the 1.25 GHz grade
+-------------------------------
+
+The controller's faster part runs core_clk at 1.25 GHz (800 ps). Release 1.4
+is that grade: exactly the 1.3 function, with the ports, pins, pin order and L
+outline of 1.0 to 1.3, so that the top level can place either grade. ch_clk,
+pclk and scan_clk keep their periods, the port budgets and the clock-tree
+targets keep their absolute values, and the bench's throughput targets stay
+in core cycles. The limits are those of the grade (1.25 GHz limits), and the
+sign-off configuration is summer_llr_1250. The 1.125 GHz releases stay as
+released and keep rebuilding byte for byte.
+
+The layout is made afresh by the 1.2 variant of the flow with the grade's
+constraints (``r14/sdc``, 1.2's files with core_clk at 800 ps, its setup
+uncertainty at 24 ps and each bound of one core period at 800 ps) and its own
+settings (``flow/r14/settings.tcl``, which takes those of 1.2 and changes the
+hold repair, section Hold cells below). The make rules of 1.2 run for it by
+variables (``r14/r14.mk``).
+
+The 800 ps budget
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 14 24
+
+   * - Budget
+     - Derivation at 800 ps
+     - Figure
+     - 1.125 GHz figure
+   * - Bank loop
+     - 800 - 24 - 1.1 x 218 - 1.1 x 50: the SRAM's clock to output and its
+       write setup, each 10% up for the typical-only view, leave the rest for
+       the read data through the increment and back to the write data,
+       wires included
+     - 481 ps (estimate)
+     - 565 ps
+   * - LLR select and outputs, llr_ready
+     - 800 - 355 - 24 from the output register's clock, or to its load
+       enable; the select from the table copies into the output registers is
+       a register-to-register path of 800 - 24 less the flops' own 90 ps
+     - 421 ps at the port; about 690 ps inside
+     - 507 ps
+   * - Crossbar round the corner
+     - The scheduler's issue registers to each lane's gate and write
+       registers, across the inner corner to the far leg (about 250 um):
+       800 - 24 less the flops' 90 ps, with wire at 1 ps per 5 um or so
+     - about 690 ps, of which up to 50 ps wire
+     - about 770 ps
+   * - OCC
+     - The PLL pulse gate's enable from its pulse register and the pulse
+       counters run on the PLL clock itself: one PLL period less uncertainty;
+       the scan-side control bits are bounded to one core period
+     - 776 ps; bounds of 800 ps
+     - 862 ps; 888.9 ps
+   * - Insertion, func and capture
+     - 60 OCC + 150 trunk + 100 leaves and lane gates + 40 spare, as before:
+       the decoder's tree sets it, not the period
+     - 350 ps
+     - 350 ps
+   * - Skew within core_clk and ch_clk
+     - as before
+     - 80 ps
+     - 80 ps
+   * - Port register clock arrival
+     - 5% of the period from the mean arrival
+     - 40 ps at core_clk, 62 ps at ch_clk
+     - 44 and 62 ps
+   * - Ingress FIFO
+     - Write pointer into the core in two to three core cycles (1.6 to 2.4
+       ns), the pop one more (0.8 ns), the read pointer back in two to three
+       ch_clk cycles (2.5 to 3.75 ns): 4.9 to 6.95 ns, four to six ch_clk
+       cycles
+     - 8 entries, as before
+     - 5.2 to 7.3 ns
+
+The bank loop loses 84 ps and is the one class that has to be laid out for:
+the read data leave the SRAM at its left edge on M4, pass the increment in the
+lane's column beside it and return to the same edge. A faster ingress is not
+part of the grade: beats still come at one per ch_clk cycle, so at 1.25 GHz
+the core has 1.56 core cycles for each beat where it had 1.41, and the
+throughput targets, in core cycles, are met with more room.
+
+What the first layout showed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r14-measure put the 1.3 RTL through the 1.2 flow with only the
+constraints changed. Setup met in every class after placement (+78.7 ps
+with ideal clocks) and after the tree (+29.1 ps, the lanes' registers into
+their bank SRAMs). At global route the bank loop failed by up to 52.5 ps on
+18 endpoints, and the repair there mended it; the routed layout met setup
+with +74.2 ps by the flow's estimate. No class needed an RTL or floorplan
+change, so none was made and the review table gains no row for 1.4. The one
+target missed was the hold-cell count: 1,086 against 1,000.
+
+Hold cells
+~~~~~~~~~~
+
+Three changes of the hold repair, each from what the first layout showed
+(runs/r14-measure.rst and runs/r14-trials.rst):
+
+- The repair on global routes runs at a hold margin just under 0
+  (-0.1 ps), so that it mends real misses only; at 0 it also padded 219
+  endpoints that met hold narrowly with 170 cells. The routed stage repairs to
+  the full 10 ps on extracted wires, as in 1.2.
+- Hold repair takes HB2 to HB4 and not HB1. In the first layout 650 of the
+  hold cells were HB1 (12 ps at FF), and 59 endpoints took two of them.
+- The in\_ and apb\_ input ports' buffers are HB4 delay cells where they drive
+  at most two pins and the port keeps 150 ps of setup slack at SS. Each such
+  port needed one or two hold cells behind its buffer; the buffer now gives
+  that delay itself, and the port-net chain adds only what is left.
+
 Sizing with LANES
 -----------------
 

@@ -12,7 +12,9 @@ R12_RTL = $(R12_SRC)/rtl/summer_llr.sv $(filter-out $(R12_SRC)/rtl/summer_llr.sv
 R12_VARIANT ?= flow/r12/settings.tcl
 R12_SETTINGS = flow/settings.tcl $(sort flow/r12/settings.tcl $(R12_VARIANT))
 R12_SYNTH_SCRIPT = tools/synth_r12.tcl
-R12_STAGE_FILES = $(filter-out flow/r12/settings.tcl,$(wildcard flow/r12/*.tcl))
+R12_STAGE_FILES = $(filter-out flow/r12/settings.tcl,$(wildcard flow/r12/*.tcl)) $(R12_EXTRA_STAGE_FILES)
+# stage scripts of a later release's variant (r14/r14.mk)
+R12_EXTRA_STAGE_FILES ?=
 # 1.2's own constraints: copies of the 1.0 files, and shift.sdc with one more exception
 R12_SDC_DIR ?= r12/sdc
 R12_SDC_FILES = $(sort $(wildcard $(R12_SDC_DIR)/*.sdc $(R12_SDC_DIR)/*.tcl))
@@ -50,6 +52,9 @@ r12-final: r12-sources
 	@$(R12_MAKE) final
 r12-flow: r12-sources
 	@$(R12_MAKE) flow-final
+# through global placement with the flow checks and the DEF of an early sign-off run
+r12-ci-flow: r12-sources
+	@$(R12_MAKE) ci-flow
 
 # hand-off views by the 1.0 rules, in a make of their own, with 1.2's constraints
 # read as its stages read them
