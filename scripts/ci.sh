@@ -11,8 +11,10 @@ cd "$(dirname "$0")/.."
 # but for one line, and benches that the later patches only extend, so their
 # sign-off function checks are left to make signoff too; CI runs their benches
 # in the simulator. The flows take 2 while the benches and the own simulations
-# take 2. Then the early sign-off run takes 2 and the other checks of the placed
-# designs 1 each.
+# take 2. Then the early sign-off runs of 1.0 and of the 1.25 GHz grade take 2
+# each and the other checks of the placed designs 1 each. The 1.4 flow stops after
+# placement here; its tree, routing, sign-off run and own checks are left to make
+# signoff.
 signoff_jobs=8
 patched_signoff_jobs=5
 bench_jobs=2
@@ -79,6 +81,8 @@ function_group() {
     step r12-hold-check-cases make r12-hold-check-cases
     step sram-wrapper sh tests/sram/run.sh tb/models build/ci/sram
     step occ-sim make occ-sim
+    step r14-occ-sim make r14-occ-sim
+    step path-classes-cases make path-classes-cases
     step xcheck make xcheck
     step check-cases make check-cases
     step ir-check-cases make ir-check-cases
@@ -90,6 +94,7 @@ function_pid=$!
 # layouts through placement
 step flow make ci-flow place
 step r12-flow make r12-place
+step r14-flow make r14-place r14-ci-flow
 lost=()
 wait "$function_pid" || lost+=("function-group, ended early")
 
@@ -98,6 +103,10 @@ wait "$function_pid" || lost+=("function-group, ended early")
 # calls at once would race on.
 step signoff-early signoff_step signoff/summer_llr.toml build/signoff/ci-early --early build/flow/early.def -j "$early_jobs" &
 early_pid=$!
+# and that of the 1.25 GHz grade on its own placement, with its own constraints
+step r14-signoff-early signoff_step signoff/summer_llr_1250.toml build/signoff/ci-r14-early --early build/r14/early.def \
+    -j "$early_jobs" &
+r14_early_pid=$!
 step floorplan-check make floorplan-check
 step vt-check make vt-check
 step equiv make equiv
@@ -105,7 +114,9 @@ step scan-sim make scan-sim
 step equiv-scan-cases make equiv-scan-cases
 step r12-equiv make r12-equiv R12_EQUIV_DESIGN=build/r12/6_placed.odb
 step r12-floorplan-check make r12-floorplan-check R12_LAYOUT=build/r12/6_placed.def
-wait "$early_pid" "$signoff_pid" "$r13_signoff_pid"
+step r14-equiv make r14-equiv R12_EQUIV_DESIGN=build/r14/6_placed.odb
+step r14-floorplan-check make r14-floorplan-check R12_LAYOUT=build/r14/6_placed.def
+wait "$early_pid" "$r14_early_pid" "$signoff_pid" "$r13_signoff_pid"
 
 passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)
 failures=($(grep -l '^FAIL' "$log_dir"/*.result | xargs -r -n 1 basename | sed 's/\.result$//'))

@@ -3,7 +3,8 @@
 # the project's own checks, the release-1.1 ECO on that layout with its own
 # sign-off configuration and the same checks, release 1.2, laid out afresh
 # beside 1.0, with its own, and the release-1.3 metal-only ECO on the 1.2
-# layout with its own. Every step runs; any miss fails.
+# layout with its own, and release 1.4, the 1.25 GHz grade laid out afresh,
+# with its own. Every step runs; any miss fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,10 +16,12 @@ jobs=${SIGNOFF_JOBS:-7}
 eco_jobs=${SIGNOFF_ECO_JOBS:-8}
 r12_jobs=${SIGNOFF_R12_JOBS:-8}
 r13_jobs=${SIGNOFF_R13_JOBS:-8}
+r14_jobs=${SIGNOFF_R14_JOBS:-8}
 out=build/signoff/summer_llr
 eco_out=build/signoff/summer_llr_eco1
 r12_out=build/signoff/summer_llr_r12
 r13_out=build/signoff/summer_llr_r13
+r14_out=build/signoff/summer_llr_1250
 log_dir=build/signoff-steps
 mkdir -p "$log_dir"
 rm -f "$log_dir"/*.result
@@ -60,11 +63,13 @@ step layout make flow-final &
 layout_10=$!
 step r12-layout make r12-flow
 step r13-layout make r13-flow
+step r14-layout make r14-flow
 wait "$layout_10"
 # the abstracts and pin tables first, since sign-off compares them with the committed copies
 step views-abstract make views-abstract
 step r12-views-abstract make r12-views-abstract
 step r13-views-abstract make r13-views-abstract
+step r14-views-abstract make r14-views-abstract
 
 # release 1.0: the own checks on the final layout with the sign-off extraction
 checks_10() {
@@ -139,6 +144,26 @@ checks_13() {
     step r13-bench-fails-on-12 make r13-bench-fails-on-12
 }
 
+# release 1.4: the same on the grade's layout, with the hold cell count, the
+# bench at 800 ps and the path classes' bad inputs
+checks_14() {
+    rm -f build/r14/reports/clock_check.rpt
+    step r14-clock-check make r14-clock-check CLOCK_CHECK_SPEF="$PWD/$r14_out/parasitics"
+    step r14-hold-check make r14-hold-check
+    step r14-scan-sim make r14-scan-sim
+    step r14-equiv make r14-equiv
+    step r14-occ-sim make r14-occ-sim
+    step r14-xcheck make r14-xcheck
+    step r14-vt-check make r14-vt-check
+    step r14-floorplan-check make r14-floorplan-check
+    step r14-ir-check make r14-ir-check R14_SIGNOFF="$r14_out"
+    step r14-worst-paths make r14-worst-paths R14_SIGNOFF="$r14_out"
+    step r14-views make r14-views VIEWS_PARASITICS=signoff R14_SIGNOFF="$r14_out"
+    step r14-lef-check-cases make r14-lef-check-cases
+    step r14-bench make -k -j 4 r14-bench
+    step path-classes-cases make path-classes-cases
+}
+
 # the 1.0 sign-off run beside the ECO stage on the 1.0 database
 step signoff signoff_verdict signoff/summer_llr.toml "$out" "$jobs" &
 signoff_10=$!
@@ -163,9 +188,15 @@ checks_12 &
 checks_12_pid=$!
 step r13-signoff signoff_verdict signoff/summer_llr_r13.toml "$r13_out" "$r13_jobs"
 wait "$checks_12_pid"
-checks_13
 
-for config in summer_llr summer_llr_eco1 summer_llr_r12 summer_llr_r13; do
+# then the 1.4 sign-off run beside the own checks of 1.3
+checks_13 &
+checks_13_pid=$!
+step r14-signoff signoff_verdict signoff/summer_llr_1250.toml "$r14_out" "$r14_jobs"
+wait "$checks_13_pid"
+checks_14
+
+for config in summer_llr summer_llr_eco1 summer_llr_r12 summer_llr_r13 summer_llr_1250; do
     [ -f "$log_dir/verdict-$config.txt" ] && echo "$config: $(tail -1 "$log_dir/verdict-$config.txt")"
 done
 passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)
