@@ -66,3 +66,31 @@ path-classes-cases:
 	@if python3 scripts/path_classes.py $(R14_CHECKS)/cases/cut.txt --title t --source s > /dev/null 2>&1; then \
 	  echo "FAIL path-classes-cases: a path cut off before its slack passed"; exit 1; fi
 	@echo "PASS path-classes-cases: one mode and a cut path fail; three good modes pass"
+
+# The clear-against-drop sweeps of the errors and drop_clear runs at 800 ps over
+# seven seeds, which start the clocks at other phases. The bench's own sweep check
+# fails at some phases, where pclk, exactly five core cycles, keeps the sweep off
+# some core cycles (seed 1, the sign-off run's, is one of them); this check passes
+# when the seeds together reach every cycle from -2 to +2 with no other bench error
+# and no model mismatch. The seed-1 runs stay in the bench as they are.
+R14_PHASE_SEEDS = 1 2 3 4 5 6 7
+R14_PHASE_TESTS = errors drop_clear
+R14_PHASE_RUNS = $(foreach test,$(R14_PHASE_TESTS),$(foreach seed,$(R14_PHASE_SEEDS),+test=$(test),+seed=$(seed)))
+R14_PHASE_LOG = $(R14_BUILD)/bench/verilator_test-$(1)_seed-$(2).log
+.PHONY: r14-bench-phases r14-bench-phases-cases
+r14-bench-phases:
+	@rm -f $(foreach test,$(R14_PHASE_TESTS),$(foreach seed,$(R14_PHASE_SEEDS),$(call R14_PHASE_LOG,$(test),$(seed))))
+	@$(MAKE) --no-print-directory -k -j 4 r14-bench-verilator R14_BENCH_RUNS="$(R14_PHASE_RUNS)" \
+	  > $(R14_BUILD)/bench_phases.log 2>&1 || true
+	@status=0; for test in $(R14_PHASE_TESTS); do \
+	  python3 scripts/sweep_cover.py $$test $(foreach seed,$(R14_PHASE_SEEDS),$(seed)=$(call R14_PHASE_LOG,$${test},$(seed))) \
+	    || status=1; done; exit $$status
+
+# bad input: seeds 1 and 6 alone leave core cycle 0 without a drop in the errors run
+r14-bench-phases-cases: r14-bench-phases
+	@if python3 scripts/sweep_cover.py errors 1=$(call R14_PHASE_LOG,errors,1) 6=$(call R14_PHASE_LOG,errors,6) \
+	  > $(R14_BUILD)/bench_phases_cases.log; then \
+	  echo "FAIL r14-bench-phases-cases: seeds 1 and 6 of the errors run passed"; exit 1; fi
+	@grep -q "^FAIL sweep-cover errors: no seed put a drop in core cycle 0" $(R14_BUILD)/bench_phases_cases.log \
+	  || { echo "FAIL r14-bench-phases-cases: no missing cycle named"; cat $(R14_BUILD)/bench_phases_cases.log; exit 1; }
+	@echo "PASS r14-bench-phases-cases: seeds 1 and 6 alone fail the errors sweep, on core cycle 0"

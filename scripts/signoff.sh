@@ -160,7 +160,11 @@ checks_14() {
     step r14-worst-paths make r14-worst-paths R14_SIGNOFF="$r14_out"
     step r14-views make r14-views VIEWS_PARASITICS=signoff R14_SIGNOFF="$r14_out"
     step r14-lef-check-cases make r14-lef-check-cases
+    # The locked bench at 800 ps: the errors and drop_clear runs of seed 1 miss
+    # their own sweep check (signoff/pending), and stay in; the sweeps over seven
+    # seeds stand beside them
     step r14-bench make -k -j 4 r14-bench
+    step r14-bench-phases make r14-bench-phases-cases
     step path-classes-cases make path-classes-cases
 }
 
