@@ -104,22 +104,26 @@ checks_11() {
     step eco1-lef-check-cases make eco1-lef-check-cases
 }
 
-# release 1.2: the same, on its own layout and hooks, with the hold cell count
+# The own checks of a release laid out afresh by the 1.2 variant: PREFIX of its
+# make rules (r12, r14), the name of its sign-off folder variable, and that folder
+checks_laid_out() {
+    local prefix=$1 variable=$2 folder=$3
+    rm -f "build/$prefix/reports/clock_check.rpt"
+    step "$prefix-clock-check" make "$prefix-clock-check" CLOCK_CHECK_SPEF="$PWD/$folder/parasitics"
+    local check
+    for check in hold-check scan-sim equiv occ-sim xcheck vt-check floorplan-check; do
+        step "$prefix-$check" make "$prefix-$check"
+    done
+    step "$prefix-ir-check" make "$prefix-ir-check" "$variable=$folder"
+    step "$prefix-worst-paths" make "$prefix-worst-paths" "$variable=$folder"
+    step "$prefix-views" make "$prefix-views" VIEWS_PARASITICS=signoff "$variable=$folder"
+    step "$prefix-lef-check-cases" make "$prefix-lef-check-cases"
+    step "$prefix-bench" make -k -j 4 "$prefix-bench"
+}
+
+# release 1.2: on its own layout and hooks, with the hold cell count
 checks_12() {
-    rm -f build/r12/reports/clock_check.rpt
-    step r12-clock-check make r12-clock-check CLOCK_CHECK_SPEF="$PWD/$r12_out/parasitics"
-    step r12-hold-check make r12-hold-check
-    step r12-scan-sim make r12-scan-sim
-    step r12-equiv make r12-equiv
-    step r12-occ-sim make r12-occ-sim
-    step r12-xcheck make r12-xcheck
-    step r12-vt-check make r12-vt-check
-    step r12-floorplan-check make r12-floorplan-check
-    step r12-ir-check make r12-ir-check R12_SIGNOFF="$r12_out"
-    step r12-worst-paths make r12-worst-paths R12_SIGNOFF="$r12_out"
-    step r12-views make r12-views VIEWS_PARASITICS=signoff R12_SIGNOFF="$r12_out"
-    step r12-lef-check-cases make r12-lef-check-cases
-    step r12-bench make -k -j 4 r12-bench
+    checks_laid_out r12 R12_SIGNOFF "$r12_out"
 }
 
 # release 1.3: the same on the ECO's layout, with the layers it changed, and the
@@ -144,26 +148,12 @@ checks_13() {
     step r13-bench-fails-on-12 make r13-bench-fails-on-12
 }
 
-# release 1.4: the same on the grade's layout, with the hold cell count, the
-# bench at 800 ps and the path classes' bad inputs
+# release 1.4: the same on the grade's layout, with the bench at 800 ps, the
+# sweeps over seven seeds and the path classes' bad inputs. The locked bench's
+# errors and drop_clear runs of seed 1 miss their own sweep check at 800 ps
+# (signoff/pending) and stay in.
 checks_14() {
-    rm -f build/r14/reports/clock_check.rpt
-    step r14-clock-check make r14-clock-check CLOCK_CHECK_SPEF="$PWD/$r14_out/parasitics"
-    step r14-hold-check make r14-hold-check
-    step r14-scan-sim make r14-scan-sim
-    step r14-equiv make r14-equiv
-    step r14-occ-sim make r14-occ-sim
-    step r14-xcheck make r14-xcheck
-    step r14-vt-check make r14-vt-check
-    step r14-floorplan-check make r14-floorplan-check
-    step r14-ir-check make r14-ir-check R14_SIGNOFF="$r14_out"
-    step r14-worst-paths make r14-worst-paths R14_SIGNOFF="$r14_out"
-    step r14-views make r14-views VIEWS_PARASITICS=signoff R14_SIGNOFF="$r14_out"
-    step r14-lef-check-cases make r14-lef-check-cases
-    # The locked bench at 800 ps: the errors and drop_clear runs of seed 1 miss
-    # their own sweep check (signoff/pending), and stay in; the sweeps over seven
-    # seeds stand beside them
-    step r14-bench make -k -j 4 r14-bench
+    checks_laid_out r14 R14_SIGNOFF "$r14_out"
     step r14-bench-phases make r14-bench-phases-cases
     step path-classes-cases make path-classes-cases
 }
