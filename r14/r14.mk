@@ -94,3 +94,14 @@ r14-bench-phases-cases: r14-bench-phases
 	@grep -q "^FAIL sweep-cover errors: no seed put a drop in core cycle 0" $(R14_BUILD)/bench_phases_cases.log \
 	  || { echo "FAIL r14-bench-phases-cases: no missing cycle named"; cat $(R14_BUILD)/bench_phases_cases.log; exit 1; }
 	@echo "PASS r14-bench-phases-cases: seeds 1 and 6 alone fail the errors sweep, on core cycle 0"
+
+# generated records: the spare cells of the 1.4 layout, and the breakdown of a
+# sign-off run of it
+.PHONY: r14-spare-list r14-breakdown
+r14-spare-list: $(R14_BUILD)/final.def
+	python3 scripts/spare_list.py $< doc/spares-1.4.rst --label "$(R14_RECORD_LABEL)"
+
+r14-breakdown: $(R14_BUILD)/final.def
+	python3 scripts/breakdown.py $< --power $(R14_SIGNOFF)/power/instances.tsv \
+	  --config signoff/summer_llr_1250.limits.toml --label "$(R14_RECORD_LABEL), run $(R14_RECORD_RUN)" \
+	  --out runs/breakdown-1.4.rst
