@@ -71,6 +71,22 @@ Four releases stand side by side, each built from committed files by `make`.
   slack are those of 1.2, and every own check of 1.2 passes on the 1.3
   layout.
 
+- **Release 1.4** is the 1.25 GHz grade (core_clk at 800 ps): exactly the
+  1.3 function with the ports, pins, pin order and outline of 1.0 to 1.3, laid
+  out afresh by the 1.2 variant of the flow with the grade's constraints
+  (`r14/sdc`), its own settings (`flow/r14/settings.tcl`) and sign-off
+  configuration (`signoff/summer_llr_1250.toml`, with the locked limits of the
+  grade). The 1.2 make rules run for it by variables (`r14/r14.mk`). Put
+  through the 1.2 flow unchanged, it met setup in every path class and missed
+  only the hold-cell count, 1,086 against 1,000 (run r14-measure,
+  `runs/r14-measure.rst`); three changes to the hold repair brought that to
+  845 (`runs/r14-trials.rst`). No RTL or floorplan change was needed. The
+  locked bench, run unchanged at 800 ps, fails its own clear-against-drop
+  sweep check in two runs at its default seed, with no model mismatch
+  (`runs/r14-bench.rst`, `signoff/pending`). Its sign-off run waits for the
+  clean-checkout run of the four released layouts, which no other sign-off
+  run may share the machine with. **Release 1.4 is not signed off.**
+
 From the committed scripts, the clean-checkout run r12-signoff rebuilt the
 1.0 and 1.1 final DEFs byte for byte as before, and the 1.2 layout came out
 byte for byte the same as in two earlier folders (run r12-second). The
@@ -101,6 +117,19 @@ budget), including its 988 hold cells against the limit of 1,000, and the 1.3
 metal-only ECO with its per-layer GDS comparison.
 
 Open, each with its reason in the integration notes or a run record:
+
+- Release 1.4: its sign-off run, the release run, its hand-off views and
+  integration notes, and a clean-checkout `make signoff` of all five
+  releases, which must end within five hours. The locked bench's errors and
+  drop_clear runs miss their own sweep check at 800 ps at seed 1 (0 and 2 of
+  the five core cycles round the clear get no drop): they stay in as they
+  are, so `make r14-bench` and with it `make signoff` fail, and the sign-off
+  run of 1.4 can give SIGNOFF OPEN at best until the bench's owner gives the
+  sweep a phase step. Over seven seeds every cycle is reached with no model
+  mismatch (`make r14-bench-phases`).
+- 1.4's port buffers on 191 in\_ and apb\_ inputs are HB4 delay cells. They
+  count as port buffers, as every port buffer does; counted as hold cells they
+  would make 1,036 against the limit of 1,000 (`runs/r14-trials.rst`).
 
 - The clean-checkout `make signoff` of all four releases has not been run
   to its end. A first one, started beside the 1.3 release run, was killed by
@@ -141,28 +170,31 @@ Release 1.0 figures come from run fourth-signoff (commit 770a3a1), release
 r12-signoff (the clean-checkout `make signoff` of commit 7e90797), and release
 1.3 figures from run r13-first-signoff (the 1.3 layout of commit 75c6f2c,
 which later commits rebuild byte for byte; the release run of faf19fb gave
-the same), unless the row names another run.
+the same), unless the row names another run. The 1.4 column holds the flow's
+own figures of run r14-try3 (`runs/r14-trials.rst`), whose layout `make
+r14-flow` rebuilt byte for byte at commit 5a4aa35, and the own checks run on
+it; none of them is a sign-off figure.
 The 1.0 and 1.1 figures of run r12-signoff equal those.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 |
-|---|---|---|---|---|---|
-| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk; 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 | +102.9 ps, TNS 0; the new tag path +278 ps |
-| Hold, all modes, SS and FF | 0 ps; 1.2 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) |
-| Power, TT, workload | 1.2 goal 60.6 mW | 63.8 mW | 63.8 mW | 57.8 mW | 57.8 mW |
-| Cell area (taps left out) | 1.2 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares | 6,160.8 um2 (two spares in use) |
-| Cells added, removed, moved, resized; nets rerouted | 1.3 goals 0 and exactly 7 | | 95, 62, 0, 0; 210 | (new layout) | 0, 0, 0, 0; 7 |
-| Masks changed | 1.3: metal and via only | | full set | full set | 12: M2 to M7, V1 to V6 |
-| Hold cells | 1.2 limit 1,000 | 2,418 | 2,418 | 988 | 988 |
-| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 35,885 placed) | 2 in use, 334 gates and flops free |
-| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 310.0 ps late-derated at SS (288.0 ps mean) | the 1.2 trees, unchanged |
-| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS | the same as 1.2 |
-| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.34% VDD, 1.38% VSS at 57.8 mW |
-| SLVT share | 25% of cells | 1.2% | 1.1% | 4.0% (1,442 of 35,885) | 4.0% |
-| Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) | unchanged |
-| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with |
-| Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same | the same |
-| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) | 1,100 s, 24 steps (fresh clone of faf19fb, beside the 1.3 release run) |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 (flow's figures, run r14-try3 and its rebuild; no sign-off run yet) |
+|---|---|---|---|---|---|---|
+| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk (800 ps in 1.4); 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 | +102.9 ps, TNS 0; the new tag path +278 ps | +76.1 ps at 800 ps (flow's estimate on its own wires) |
+| Hold, all modes, SS and FF | 0 ps; 1.2 and 1.4 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) | +12.2 ps (flow's estimate) |
+| Power, TT, workload | 1.2 goal 60.6 mW, 1.4 goal 64.2 mW | 63.8 mW | 63.8 mW | 57.8 mW | 57.8 mW | not measured yet (1.4 goal 64.2 mW) |
+| Cell area (taps left out) | 1.2 and 1.4 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares | 6,160.8 um2 (two spares in use) | 6,171 um2 by the floorplan check (1.4 goal 6,823.4 um2) |
+| Cells added, removed, moved, resized; nets rerouted | 1.3 goals 0 and exactly 7 | | 95, 62, 0, 0; 210 | (new layout) | 0, 0, 0, 0; 7 | (new layout) |
+| Masks changed | 1.3: metal and via only | | full set | full set | 12: M2 to M7, V1 to V6 | full set |
+| Hold cells | 1.2 and 1.4 limit 1,000 | 2,418 | 2,418 | 988 | 988 | 845 (limit 1,000); 191 port buffers are HB4 delay cells |
+| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 35,885 placed) | 2 in use, 334 gates and flops free | 28 clusters, 364 cells (1.0% of 36,192) |
+| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 310.0 ps late-derated at SS (288.0 ps mean) | the 1.2 trees, unchanged | 330.1 ps late-derated at SS on the flow's wires |
+| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS | the same as 1.2 | 61.2 ps, 5.5 ps at SS on the flow's wires |
+| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.34% VDD, 1.38% VSS at 57.8 mW | not measured yet |
+| SLVT share | 25% of cells | 1.2% | 1.1% | 4.0% (1,442 of 35,885) | 4.0% | 3.4% (1,215 of 36,192) |
+| Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) | unchanged | LEF and pin table rebuilt equal to the committed ones |
+| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with | 32,052 synthesized, 36,192 placed without taps |
+| Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0 router markers; DRC not run yet |
+| Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same | the same | 0; 1,000; 1,000; 256 (make r14-bench, 800 ps) |
+| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) | 1,100 s, 24 steps (fresh clone of faf19fb, beside the 1.3 release run) | not run yet with the 1.4 steps |
 
 ## Building and testing
 
@@ -177,7 +209,11 @@ both simulators, the 1.1 and 1.2 benches and the 1.3 tag race in the
 simulator, the 1.3 bench against the 1.2 RTL (which must fail), the own
 simulations and check cases, and the 1.0 and 1.2 flows through placement,
 then the checks of the placed designs, the equivalence proofs, the scan shift
-simulation and the early sign-off run. It ends with a line `ci: N passed, N
+simulation and the early sign-off run. For release 1.4 it runs the flow
+through placement, the grade's early sign-off run, the equivalence proof and
+floorplan check of the placed design, the OCC simulation at 800 ps and the
+path classes' bad inputs; the grade's tree, routing, sign-off run, bench and
+other own checks are left to `make signoff` and `make r14-flow`. It ends with a line `ci: N passed, N
 failed`. CI leaves out the sign-off function checks of 1.1 and 1.2, since
 their RTL differs from 1.3's by one line and their benches are ones that the
 later patches only extend, and the mutant draws of the patched copies, which
@@ -188,11 +224,13 @@ signoff` and `make r13-flow`.
 | Command | What it does |
 |---|---|
 | `make synth`, `make place`, `make flow-final` | release 1.0: synthesis, placement, and the rest to GDS, picture and clock check |
-| `make signoff` | everything, for all four releases: the layouts, the sign-off runs and every own check |
+| `make signoff` | everything, for all five releases: the layouts, the sign-off runs and every own check |
 | `make eco1-flow` | release 1.1: the patched copy, its synthesis and the ECO on build/flow/final.odb, in build/eco1 |
 | `make r12-flow` | release 1.2: the patched copy, synthesis with clock gating and every stage with the variant's hooks, in build/r12 |
 | `make r13-flow` | release 1.3: the patched copy, its synthesis and the metal-only ECO on build/r12/final.odb, with GDS and pictures, in build/r13 |
 | `make eco1-bench eco1-equiv ...`, `make r12-bench r12-equiv ...`, `make r13-bench r13-equiv ...` | the bench and own checks of 1.1, 1.2 and 1.3 (every `eco1-` target of `eco/eco.mk`, `r12-` target of `r12/r12.mk` and `r13-` target of `r13/r13.mk`) |
+| `make r14-flow` | release 1.4: the 1.3 patched copy through the 1.2 rules with the grade's constraints and settings, in build/r14 |
+| `make r14-bench r14-equiv ...`, `make r14-bench-phases`, `make r14-path-classes` | the bench and own checks of 1.4 (every `r14-` target of `r14/r14.mk`), the sweeps over seven seeds, and the setup paths of a stage by class |
 | `make r13-gds-layers`, `make r13-bench-fails-on-12` | the GDS layers that 1.3 changes, all metal or via, and the tag race failing on the 1.2 RTL |
 | `make r12-hold-check` | the hold cells of the 1.2 layout by class, at most 1,000 |
 | `make r12-breakdown`, `make r12-spare-list` | the area, power, Vt and hold breakdown of a 1.2 sign-off run, and the list of spare cells |
@@ -201,7 +239,7 @@ signoff` and `make r13-flow`.
 | `make occ-sim xcheck scan-sim equiv` | the own simulations and the equivalence proof |
 | `make floorplan-check vt-check clock-check` | floorplan, pin, scan, Vt and clock targets |
 | `make ir-check ir-weak` | each rail of a sign-off run against the block's IR share |
-| `make check-cases ir-check-cases r12-hold-check-cases gds-layers-cases` | every own check on its bad inputs |
+| `make check-cases ir-check-cases r12-hold-check-cases gds-layers-cases path-classes-cases r14-bench-phases-cases` | every own check on its bad inputs |
 
 Build products go to `build/`, which should be a link to a folder outside the
 checkout (for example under /var/cache).
