@@ -797,6 +797,53 @@ r13-spare-list). Cluster 15 keeps ten free cells, and 334 spare gates and
 flip-flops remain for a later fix. Neither used spare is a flop, so the scan
 chains and the test coverage are those of 1.2.
 
+Release 1.4, the 1.25 GHz grade
+-------------------------------
+
+Release 1.4 is the faster part: core_clk at 800 ps, with exactly the 1.3
+function and register map. Its outline, ports, pins and pin order are those
+of 1.0 to 1.3, so the top level places either grade in the same spot; the LEF
+and the pin table rebuilt from the 1.4 layout equal the committed ones, and
+its sign-off configuration holds ports, pins, pin order and outline against
+the 1.3 final DEF ([frozen] in signoff/summer_llr_1250.toml). The layout is
+new (make r14-flow): cells, clock trees, netlist, SPEF, timing models and GDS
+are the grade's own, and the 1.125 GHz views are not to be mixed with them.
+
+What differs from the 1.125 GHz views:
+
+- **SDC** (``r14/sdc``). core_clk has a period of 800 ps and a setup
+  uncertainty of 24 ps (3%). Every bound of one core period is 800 ps: the
+  crossings between core_clk and ch_clk, pclk and scan_clk, the reset inputs
+  in func, and the OCC control bits; the scan_in and scan_en bounds of the
+  tester budget plus one core period are 5,800 ps. ch_clk, pclk, scan_clk,
+  every port budget (in\_ 560 ps, llr\_ 355 ps, apb\_ 2.0 ns, scan 5 ns),
+  hold uncertainty, derates, drive and load are those of 1.2, and so is the
+  shift-mode hold exception behind the OCCs, proved by the same OCC
+  simulation, now with an 800 ps PLL clock (make r14-occ-sim). At 800 ps the
+  llr\_ budget leaves 421 ps inside the block where 1.125 GHz left 507.
+- **Timing models and boundary files** come from the 1.4 layout, one per mode
+  and corner (make r14-views), and are read with the 1.4 SDC.
+- **Clock arrival.** The trees are new; at SS on the flow's wires core_clk's
+  late-derated insertion is 330.1 ps (1.2: 310.0) and its skew 61.2 ps
+  (1.2: 41.0), within the 350 and 80 ps targets. A top level balanced to
+  1.2's arrival must balance again to the 1.4 figures.
+- **Input ports.** The buffers of 191 in\_ and apb\_ inputs are HB4 delay
+  cells (HB4xp67, RVT) instead of fast buffers, so that they give the hold
+  delay that port-net chains gave in 1.2. Their input pin capacitance is
+  that of the HB4 cell, which the models carry.
+- **Power.** The banks and the table memory are counted at 2.23 and 0.56
+  mW, their full-rate figures scaled to 1.25 GHz (the grade's limits). The
+  ingress still takes a beat per ch_clk cycle, so the banks are accessed as
+  often per second as at 1.125 GHz, while the power of the clock network and
+  of the registers on ungated clocks rises with the clock.
+- **Bench.** The locked bench runs unchanged at 800 ps. Two of its runs miss
+  their own sweep check at the default seed (runs/r14-bench.rst), which the
+  top level should know when it reuses the bench at this clock.
+
+The spare cells stand in the same 28 clusters of the same thirteen cells
+(364, 1.0% of the cells), at the places that the 1.4 placement gave them,
+listed in doc/spares-1.4.rst (make r14-spare-list). None is in use.
+
 Open items
 ----------
 
