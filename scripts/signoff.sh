@@ -58,18 +58,22 @@ signoff_verdict() {
     tail -1 "$verdict" | grep -q '^SIGNOFF PASS'
 }
 
-# the two fresh layouts side by side, each on the flow's 8 threads
-step layout make flow-final &
-layout_10=$!
-step r12-layout make r12-flow
-step r13-layout make r13-flow
-step r14-layout make r14-flow
-wait "$layout_10"
-# the abstracts and pin tables first, since sign-off compares them with the committed copies
+# Release 1.0 is laid out first, and its sign-off run starts as soon as its
+# abstract stands; the layouts of 1.2, 1.3 (on 1.2's) and 1.4 go one after
+# another beside it, each on the flow's 8 threads.
+later_layouts() {
+    step r12-layout make r12-flow
+    step r13-layout make r13-flow
+    step r14-layout make r14-flow
+    # the abstracts and pin tables, which sign-off compares with the committed copies
+    step r12-views-abstract make r12-views-abstract
+    step r13-views-abstract make r13-views-abstract
+    step r14-views-abstract make r14-views-abstract
+}
+later_layouts &
+later_layouts_pid=$!
+step layout make flow-final
 step views-abstract make views-abstract
-step r12-views-abstract make r12-views-abstract
-step r13-views-abstract make r13-views-abstract
-step r14-views-abstract make r14-views-abstract
 
 # release 1.0: the own checks on the final layout with the sign-off extraction
 checks_10() {
@@ -104,26 +108,30 @@ checks_11() {
     step eco1-lef-check-cases make eco1-lef-check-cases
 }
 
-# The own checks of a release laid out afresh by the 1.2 variant: PREFIX of its
-# make rules (r12, r14), the name of its sign-off folder variable, and that folder
-checks_laid_out() {
+# The own checks of a release laid out afresh by the 1.2 variant, PREFIX of its
+# make rules (r12, r14): first those that need no sign-off run, then those that
+# read its extraction, IR drop and timing, given the name of its sign-off folder
+# variable and that folder
+checks_laid_out_layout() {
+    local prefix=$1 check
+    for check in hold-check scan-sim equiv occ-sim xcheck vt-check floorplan-check lef-check-cases; do
+        step "$prefix-$check" make "$prefix-$check"
+    done
+    step "$prefix-bench" make -k -j 4 "$prefix-bench"
+}
+checks_laid_out_signoff() {
     local prefix=$1 variable=$2 folder=$3
     rm -f "build/$prefix/reports/clock_check.rpt"
     step "$prefix-clock-check" make "$prefix-clock-check" CLOCK_CHECK_SPEF="$PWD/$folder/parasitics"
-    local check
-    for check in hold-check scan-sim equiv occ-sim xcheck vt-check floorplan-check; do
-        step "$prefix-$check" make "$prefix-$check"
-    done
     step "$prefix-ir-check" make "$prefix-ir-check" "$variable=$folder"
     step "$prefix-worst-paths" make "$prefix-worst-paths" "$variable=$folder"
     step "$prefix-views" make "$prefix-views" VIEWS_PARASITICS=signoff "$variable=$folder"
-    step "$prefix-lef-check-cases" make "$prefix-lef-check-cases"
-    step "$prefix-bench" make -k -j 4 "$prefix-bench"
 }
 
 # release 1.2: on its own layout and hooks, with the hold cell count
 checks_12() {
-    checks_laid_out r12 R12_SIGNOFF "$r12_out"
+    checks_laid_out_layout r12
+    checks_laid_out_signoff r12 R12_SIGNOFF "$r12_out"
 }
 
 # release 1.3: the same on the ECO's layout, with the layers it changed, and the
@@ -151,16 +159,19 @@ checks_13() {
 # release 1.4: the same on the grade's layout, with the bench at 800 ps, the
 # sweeps over seven seeds and the path classes' bad inputs. The locked bench's
 # errors and drop_clear runs of seed 1 miss their own sweep check at 800 ps
-# (signoff/pending) and stay in.
-checks_14() {
-    checks_laid_out r14 R14_SIGNOFF "$r14_out"
+# (signoff/pending) and stay in. The checks that need no sign-off run go beside
+# the grade's sign-off run, the rest after it.
+checks_14_layout() {
+    checks_laid_out_layout r14
     step r14-bench-phases make r14-bench-phases-cases
     step path-classes-cases make path-classes-cases
 }
 
-# the 1.0 sign-off run beside the ECO stage on the 1.0 database
+# the 1.0 sign-off run beside the later layouts, then beside the ECO stage on
+# the 1.0 database
 step signoff signoff_verdict signoff/summer_llr.toml "$out" "$jobs" &
 signoff_10=$!
+wait "$later_layouts_pid"
 step eco1-layout make eco1-flow ECO_SIGNOFF_JOBS=4 CLOCK_CHECK_SPEF=
 step eco1-views-abstract make eco1-views-abstract
 wait "$signoff_10"
@@ -183,12 +194,17 @@ checks_12_pid=$!
 step r13-signoff signoff_verdict signoff/summer_llr_r13.toml "$r13_out" "$r13_jobs"
 wait "$checks_12_pid"
 
-# then the 1.4 sign-off run beside the own checks of 1.3
-checks_13 &
+# then the 1.4 sign-off run beside the own checks of 1.3 and those of 1.4 that
+# need no sign-off run
+checks_13_and_14() {
+    checks_13
+    checks_14_layout
+}
+checks_13_and_14 &
 checks_13_pid=$!
 step r14-signoff signoff_verdict signoff/summer_llr_1250.toml "$r14_out" "$r14_jobs"
 wait "$checks_13_pid"
-checks_14
+checks_laid_out_signoff r14 R14_SIGNOFF "$r14_out"
 
 for config in summer_llr summer_llr_eco1 summer_llr_r12 summer_llr_r13 summer_llr_1250; do
     [ -f "$log_dir/verdict-$config.txt" ] && echo "$config: $(tail -1 "$log_dir/verdict-$config.txt")"
