@@ -205,7 +205,9 @@ the 1.2 RTL and requires it to fail on ERROR_TAG::
 On the 1.3 RTL all 32 runs of ``make r13-bench`` pass in both simulators.
 Mapping now takes 27.2 us of simulated time, about 2 to 3 s in Verilator, and
 the twelve sign-off runs together 33 to 38 s under load, close to sign-off's
-40 s limit.
+40 s limit. (That sum was of the per-run times that make r13-bench prints, four
+runs at a time beside other work. Sign-off's own figure, rtl_simulation_s, was
+7.2 s in the release run and 8.4 s in run r13-signoff; see runs/r13-signoff.rst.)
 
 Weaknesses of the test, as found while writing it: at the ports the release
 sweep also accepts the 1.2 outcome, so there only the same-cycle sweep and the

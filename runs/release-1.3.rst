@@ -60,7 +60,9 @@ checks that need no sign-off output, and r13-layout and r13-views-abstract.
 Two sign-off runs do not fit side by side in 47 GB. A clean-checkout ``make
 signoff`` of all four releases takes about four hours on its own, so it was
 restarted only after this run, from a fresh clone of faf19fb on an empty
-build link. When these records were last written it had given SIGNOFF PASS
-for 1.0 (30 passed) and 1.1 (31 passed), every own check of both that had
-ended had passed, and the 1.2 sign-off run was under way. That is progress,
-not a result: the run had not ended.
+build link. That second run was stopped with its session after 1.0 and 1.1 had
+passed, and gave no result. The third, from a fresh clone of commit 63144e6
+(faf19fb's design inputs with the lock copied in), ran to its end alone among
+sign-off runs: SIGNOFF PASS for all four configurations, 63 steps passed and
+0 failed, in 16,600 s, with all four final DEFs byte for byte those of the
+working build (run r13-signoff, runs/r13-signoff.rst).

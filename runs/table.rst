@@ -258,3 +258,13 @@ The record of each run is the file of its name in this folder.
      - 0 router markers, 0 (sign-off routing and drc)
      - 35,885 (the 1.2 cells)
      - 6,161 cells, 11,938 macros
+   * - r13-signoff
+     - 63144e6
+     - the clean-checkout make signoff of releases 1.0 to 1.3: four SIGNOFF PASS, 63 steps passed, 0 failed, 16,600 s; the four final DEFs byte for byte those of the working build
+     - +77.7, +59.5, +102.9, +102.9
+     - 0
+     - +12.6, +12.6, +12.3, +12.3
+     - no overflow
+     - 0 router markers, 0 (sign-off routing and drc)
+     - 35,750, 36,386, 31,594, 31,571 synthesized
+     - 6,821, 6,823, 6,161, 6,161 cells, 11,938 macros

@@ -87,11 +87,14 @@ Four releases stand side by side, each built from committed files by `make`.
   clean-checkout run of the four released layouts, which no other sign-off
   run may share the machine with. **Release 1.4 is not signed off.**
 
-From the committed scripts, the clean-checkout run r12-signoff rebuilt the
-1.0 and 1.1 final DEFs byte for byte as before, and the 1.2 layout came out
-byte for byte the same as in two earlier folders (run r12-second). The
-clean-checkout build of 1.3, before it was killed, rebuilt the 1.0, 1.1, 1.2
-and 1.3 final DEFs byte for byte equal to the working build's.
+A clean-checkout `make signoff` of all four released configurations, from a
+fresh clone of commit 63144e6 (the design inputs of 1.3 with the lock copied
+in), gave `SIGNOFF PASS` for 1.0 (30 passed), 1.1, 1.2 and 1.3 (31 passed
+each), with all 63 steps passing, in 16,600 s, and rebuilt the 1.0, 1.1, 1.2
+and 1.3 final DEFs byte for byte equal to the working build's (run
+r13-signoff, `runs/r13-signoff.rst`). Its figures are those of the table
+below. Sign-off's twelve bench runs took 4.4 to 8.4 s together, far from the
+40 s limit.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, where the
 1.2 rule "ERROR_TAG keeps its tag" against a same-cycle clear is changed in
@@ -131,17 +134,13 @@ Open, each with its reason in the integration notes or a run record:
   count as port buffers, as every port buffer does; counted as hold cells they
   would make 1,036 against the limit of 1,000 (`runs/r14-trials.rst`).
 
-- The clean-checkout `make signoff` of all four releases has not been run
-  to its end. A first one, started beside the 1.3 release run, was killed by
-  the out-of-memory killer in the 1.0 sign-off run, after all four layouts
-  had come out byte for byte equal to the working build's
-  (`runs/release-1.3.rst`). The rerun takes about four hours on its own.
 - The 1.3 tag race at the ports: the sweep across the reset's release also
   accepts the 1.2 outcome, so there only the same-cycle sweep and the replay
   after a reset tell the releases apart. A refused clear carried out just
   after the release would not show at the ports, and only ERROR bit 0 is
-  raced, one drop a step (`runs/r13-eco.rst`). The twelve sign-off runs take
-  33 to 38 s together under load, close to sign-off's 40 s.
+  raced, one drop a step (`runs/r13-eco.rst`). The tag race lengthens the
+  mapping run, which the gate-level and mutant checks repeat: the 1.3
+  sign-off run took 5,118 s against 1.2's 3,449 s (run r13-signoff).
 
 - 1.2's hold cells pass with little room (988 of 1,000). The input registers
   of the ingress sit on a leaf about 20 ps after the rest of ch_clk, so each
