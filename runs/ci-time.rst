@@ -85,3 +85,16 @@ HOME: ``ci: 24 passed, 0 failed`` in 1,100 s. The 1.3 sign-off function
 checks were the long pole (1,100 s), then the 1.0 ones (1,026 s) and the
 early sign-off run (591 s); the new steps took 1 s and 56 s. The run shared
 the machine with the 1.3 release run, so the figure is an upper bound.
+
+Release 1.4
+-----------
+
+CI now also runs the 1.4 flow through placement (``make r14-place
+r14-ci-flow``), the grade's early sign-off run, the equivalence proof and
+floorplan check of the placed 1.4 design, the OCC simulation at 800 ps and the
+path classes' bad inputs. A fresh clone of commit a508f2c passed ``.ci/run``
+with an empty HOME: ``ci: 30 passed, 0 failed`` in 1,285 s. The 1.3 sign-off
+function checks were the long pole (1,285 s), then the 1.0 ones (1,182 s) and
+the two early sign-off runs (754 and 630 s); the 1.4 flow through placement
+took 32 s on two threads and its equivalence proof 30 s. The run shared the
+machine with the 1.4 sign-off run, so the figure is an upper bound.
