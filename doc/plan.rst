@@ -1337,7 +1337,10 @@ their bank SRAMs). At global route the bank loop failed by up to 52.5 ps on
 18 endpoints, and the repair there mended it; the routed layout met setup
 with +74.2 ps by the flow's estimate. No class needed an RTL or floorplan
 change, so none was made and the review table gains no row for 1.4. The one
-target missed was the hold-cell count: 1,086 against 1,000.
+target missed was the hold-cell count: 1,086 against 1,000. On the layout
+with the changes below, sign-off's slack check passed with setup +83.5 ps at
+SS (llr_ready into the mapper's skid registers, inside the 421 ps that the
+llr\_ budget leaves) and hold +11.6 ps at FF (run r14-first-signoff).
 
 Hold cells
 ~~~~~~~~~~

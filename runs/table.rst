@@ -268,3 +268,33 @@ The record of each run is the file of its name in this folder.
      - 0 router markers, 0 (sign-off routing and drc)
      - 35,750, 36,386, 31,594, 31,571 synthesized
      - 6,821, 6,823, 6,161, 6,161 cells, 11,938 macros
+   * - r14-measure
+     - a4882e7
+     - release 1.4 (1.3 function at 800 ps) through the 1.2 flow unchanged, to the routed layout: setup met in every class, 1,086 hold cells
+     - +74.2 (flow, routed)
+     - 0
+     - +12.1 (flow)
+     - no overflow
+     - 0 router markers
+     - 36,432
+     - 6,182 cells, 11,938 macros
+   * - r14-try3
+     - 5a4aa35
+     - release 1.4 with the grade's hold-repair settings: 845 hold cells; the layout of release 1.4
+     - +76.1 (flow, routed)
+     - 0
+     - +12.2 (flow)
+     - no overflow
+     - 0 router markers
+     - 36,192
+     - 6,171 cells, 11,938 macros
+   * - r14-first-signoff
+     - 5a4aa35
+     - sign-off run of the 1.4 layout, not ended when recorded: every ended check passed, slack among them
+     - +83.5
+     - 0
+     - +11.6
+     - no overflow
+     - 0 router markers
+     - 36,192
+     - 6,171 cells, 11,938 macros

@@ -83,9 +83,11 @@ Four releases stand side by side, each built from committed files by `make`.
   845 (`runs/r14-trials.rst`). No RTL or floorplan change was needed. The
   locked bench, run unchanged at 800 ps, fails its own clear-against-drop
   sweep check in two runs at its default seed, with no model mismatch
-  (`runs/r14-bench.rst`, `signoff/pending`). Its sign-off run waits for the
-  clean-checkout run of the four released layouts, which no other sign-off
-  run may share the machine with. **Release 1.4 is not signed off.**
+  (`runs/r14-bench.rst`, `signoff/pending`). Its first sign-off run was
+  under way when these records were written: every check that had ended had
+  passed, slack among them, with setup +83.5 ps at SS (llr_ready into the
+  mapper's skid registers) and hold +11.6 ps at FF (run r14-first-signoff,
+  `runs/r14-first-signoff.rst`). **Release 1.4 is not signed off.**
 
 A clean-checkout `make signoff` of all four released configurations, from a
 fresh clone of commit 63144e6 (the design inputs of 1.3 with the lock copied
@@ -172,13 +174,14 @@ which later commits rebuild byte for byte; the release run of faf19fb gave
 the same), unless the row names another run. The 1.4 column holds the flow's
 own figures of run r14-try3 (`runs/r14-trials.rst`), whose layout `make
 r14-flow` rebuilt byte for byte at commit 5a4aa35, and the own checks run on
-it; none of them is a sign-off figure.
+it, except where a row names run r14-first-signoff, the sign-off run of that
+layout, which had not ended when these records were written.
 The 1.0 and 1.1 figures of run r12-signoff equal those.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 (flow's figures, run r14-try3 and its rebuild; no sign-off run yet) |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 (run r14-first-signoff where it says so, else the flow's figures of run r14-try3) |
 |---|---|---|---|---|---|---|
-| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk (800 ps in 1.4); 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 | +102.9 ps, TNS 0; the new tag path +278 ps | +76.1 ps at 800 ps (flow's estimate on its own wires) |
-| Hold, all modes, SS and FF | 0 ps; 1.2 and 1.4 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) | +12.2 ps (flow's estimate) |
+| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk (800 ps in 1.4); 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 | +102.9 ps, TNS 0; the new tag path +278 ps | +83.5 ps at 800 ps (r14-first-signoff, slack check passed), TNS 0 |
+| Hold, all modes, SS and FF | 0 ps; 1.2 and 1.4 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) | +11.6 ps (FF, r14-first-signoff) |
 | Power, TT, workload | 1.2 goal 60.6 mW, 1.4 goal 64.2 mW | 63.8 mW | 63.8 mW | 57.8 mW | 57.8 mW | not measured yet (1.4 goal 64.2 mW) |
 | Cell area (taps left out) | 1.2 and 1.4 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares | 6,160.8 um2 (two spares in use) | 6,171 um2 by the floorplan check (1.4 goal 6,823.4 um2) |
 | Cells added, removed, moved, resized; nets rerouted | 1.3 goals 0 and exactly 7 | | 95, 62, 0, 0; 210 | (new layout) | 0, 0, 0, 0; 7 | (new layout) |
@@ -189,7 +192,7 @@ The 1.0 and 1.1 figures of run r12-signoff equal those.
 | Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS | the same as 1.2 | 61.2 ps, 5.5 ps at SS on the flow's wires |
 | Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.34% VDD, 1.38% VSS at 57.8 mW | not measured yet |
 | SLVT share | 25% of cells | 1.2% | 1.1% | 4.0% (1,442 of 35,885) | 4.0% | 3.4% (1,215 of 36,192) |
-| Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) | unchanged | LEF and pin table rebuilt equal to the committed ones |
+| Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) | unchanged | unchanged ([frozen] against 1.3 and [[rebuilt]] passed in r14-first-signoff) |
 | Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with | 32,052 synthesized, 36,192 placed without taps |
 | Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0 router markers; DRC not run yet |
 | Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same | the same | 0; 1,000; 1,000; 256 (make r14-bench, 800 ps) |
