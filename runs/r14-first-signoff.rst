@@ -8,7 +8,7 @@ sign-off run of run r13-signoff had ended. The hand-off views beside it were
 made from the flow's own extraction; only their LEF and pin table are read
 here.
 
-When these records were written (06:10) the run had not ended and had given
+When these records were written (06:32) the run had not ended and had given
 no verdict. The checks that had ended had all passed::
 
     PASS  rebuilt      2 of 2 items passed
@@ -26,6 +26,11 @@ no verdict. The checks that had ended had all passed::
     PASS  corners      14 of 14 items passed
     PASS  equiv        6 of 6 items passed
     PASS  crossings    21 of 21 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  clocks       27 of 27 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          32 of 32 items passed
 
 [frozen] holds ports, pins, pin order and outline against the 1.3 final DEF,
 and [[rebuilt]] finds the LEF and pin table equal to the committed ones.
@@ -47,7 +52,7 @@ capture  FF      +11.6 ps    the same
 
 So the grade meets setup at 800 ps with 83.5 ps to spare and hold with 11.6
 ps, above the configuration's goal of 10 ps. The checks still running were
-bench, gatesim, mutants, coverage, rtl, power, ir, drc, routing, macros,
-placement and the timing-constraint checks. The bench check will fail on the
+bench, gatesim, mutants, coverage, rtl, power, ir, drc, routing, macros and
+goals, with the record. The bench check will fail on the
 errors run at seed 1, which signoff/pending lists (runs/r14-bench.rst), so the
 best verdict this run can give is SIGNOFF OPEN.
