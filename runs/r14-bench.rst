@@ -40,10 +40,12 @@ Together the seeds reach every cycle from -2 to +2 with no other bench error
 and no model mismatch, and the check fails on seeds 1 and 6 alone
 (``make r14-bench-phases-cases``).
 
-Seed 1 is the bench's default and the sign-off bench check's, so sign-off's
-errors run of the 1.4 configuration fails on the same line. It stays in, as
-it is, and stands in signoff/pending. make r14-bench fails on the four runs,
-and make signoff with it. The bench is locked: the sweep needs a phase step
+Sign-off's own bench check of the 1.4 configuration (run r14-first-signoff)
+passed its errors run: its Verilator build draws other clock phases from the
+same seed, and there the sweep reached every cycle. Its report asked for the
+signoff/pending row written for that run to be removed ("nothing fails under
+the pending row"), and it was. The four runs of ``make r14-bench`` that fail
+stay in, as they are, so make r14-bench fails, and make signoff with it. The bench is locked: the sweep needs a phase step
 between its steps (for example a fraction of a core cycle added to each
 delay) for a period that divides pclk's, and only the bench's owner can add
 it. Picking another seed for the sign-off run would hide the miss and is not

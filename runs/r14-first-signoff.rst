@@ -53,6 +53,11 @@ capture  FF      +11.6 ps    the same
 So the grade meets setup at 800 ps with 83.5 ps to spare and hold with 11.6
 ps, above the configuration's goal of 10 ps. The checks still running were
 bench, gatesim, mutants, coverage, rtl, power, ir, drc, routing, macros and
-goals, with the record. The bench check will fail on the
-errors run at seed 1, which signoff/pending lists (runs/r14-bench.rst), so the
-best verdict this run can give is SIGNOFF OPEN.
+goals, with the record.
+
+By 06:40 rtl, routing, macros, coverage and power had passed as well. The
+bench check passed every run, the errors run included, and failed only its
+item for the signoff/pending row of that run, under which nothing failed; the
+row was removed (runs/r14-bench.rst). The run's verdict will therefore be a
+fail on that item alone, if nothing else fails, and a run with the row removed
+is the next step.

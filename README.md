@@ -82,8 +82,8 @@ Four releases stand side by side, each built from committed files by `make`.
   `runs/r14-measure.rst`); three changes to the hold repair brought that to
   845 (`runs/r14-trials.rst`). No RTL or floorplan change was needed. The
   locked bench, run unchanged at 800 ps, fails its own clear-against-drop
-  sweep check in two runs at its default seed, with no model mismatch
-  (`runs/r14-bench.rst`, `signoff/pending`). Its first sign-off run was
+  sweep check in two runs at its default seed in `make r14-bench`, with no
+  model mismatch; sign-off's own bench run of it passed (`runs/r14-bench.rst`). Its first sign-off run was
   under way when these records were written: every check that had ended had
   passed, slack among them, with setup +83.5 ps at SS (llr_ready into the
   mapper's skid registers) and hold +11.6 ps at FF (run r14-first-signoff,
@@ -128,10 +128,11 @@ Open, each with its reason in the integration notes or a run record:
   releases, which must end within five hours. The locked bench's errors and
   drop_clear runs miss their own sweep check at 800 ps at seed 1 (0 and 2 of
   the five core cycles round the clear get no drop): they stay in as they
-  are, so `make r14-bench` and with it `make signoff` fail, and the sign-off
-  run of 1.4 can give SIGNOFF OPEN at best until the bench's owner gives the
-  sweep a phase step. Over seven seeds every cycle is reached with no model
-  mismatch (`make r14-bench-phases`).
+  are, so `make r14-bench` and with it `make signoff` fail until the bench's
+  owner gives the sweep a phase step. Sign-off's own errors run passed, and
+  the signoff/pending row written for it was removed when sign-off reported
+  that nothing failed under it. Over seven seeds every cycle is reached with
+  no model mismatch (`make r14-bench-phases`).
 - 1.4's port buffers on 191 in\_ and apb\_ inputs are HB4 delay cells. They
   count as port buffers, as every port buffer does; counted as hold cells they
   would make 1,036 against the limit of 1,000 (`runs/r14-trials.rst`).
