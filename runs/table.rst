@@ -290,7 +290,7 @@ The record of each run is the file of its name in this folder.
      - 6,171 cells, 11,938 macros
    * - r14-first-signoff
      - 5a4aa35
-     - sign-off run of the 1.4 layout, not ended when recorded: every ended check passed (20 of them), slack among them
+     - sign-off run of the 1.4 layout, not ended when recorded: every ended check passed, slack among them, but the bench item of a needless pending row (removed)
      - +83.5
      - 0
      - +11.6

@@ -85,7 +85,8 @@ Four releases stand side by side, each built from committed files by `make`.
   sweep check in two runs at its default seed in `make r14-bench`, with no
   model mismatch; sign-off's own bench run of it passed (`runs/r14-bench.rst`). Its first sign-off run was
   under way when these records were written: every check that had ended had
-  passed, slack among them, with setup +83.5 ps at SS (llr_ready into the
+  passed, slack among them, but for the bench check's item for the pending
+  row that it showed to be needless (now removed), with setup +83.5 ps at SS (llr_ready into the
   mapper's skid registers) and hold +11.6 ps at FF (run r14-first-signoff,
   `runs/r14-first-signoff.rst`). **Release 1.4 is not signed off.**
 
