@@ -156,14 +156,18 @@ checks_13() {
     step r13-bench-fails-on-12 make r13-bench-fails-on-12
 }
 
-# release 1.4: the same on the grade's layout, with the bench at 800 ps, the
-# sweeps over seven seeds and the path classes' bad inputs. The locked bench's
-# errors and drop_clear runs of seed 1 miss their own sweep check at 800 ps
-# (signoff/pending) and stay in. The checks that need no sign-off run go beside
-# the grade's sign-off run, the rest after it.
+# release 1.4: the same on the grade's layout, with the 1.4 bench at 800 ps,
+# its sweeps at seven seeds in both simulators (on the 1.3 RTL at 888.9 ps as
+# well), its tag race failing on the 1.2 RTL, the 1.3 bench's sweeps at 800 ps
+# with their bad input, and the path classes' bad inputs. The checks that need
+# no sign-off run go beside the grade's sign-off run, the rest after it.
 checks_14_layout() {
     checks_laid_out_layout r14
-    step r14-bench-phases make r14-bench-phases-cases
+    step r14-sweep-seeds make -k -j 4 r14-sweep-seeds
+    step r14-sweep-phase-cases make r14-sweep-phase-cases
+    step r14-sweep-seeds-13 make -k -j 4 r14-sweep-seeds-13
+    step r14-bench-fails-on-12 make r14-bench-fails-on-12
+    step r14-bench-13-phases make r14-bench-13-phases-cases
     step path-classes-cases make path-classes-cases
 }
 

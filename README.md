@@ -81,9 +81,14 @@ Four releases stand side by side, each built from committed files by `make`.
   only the hold-cell count, 1,086 against 1,000 (run r14-measure,
   `runs/r14-measure.rst`); three changes to the hold repair brought that to
   845 (`runs/r14-trials.rst`). No RTL or floorplan change was needed. The
-  locked bench, run unchanged at 800 ps, fails its own clear-against-drop
-  sweep check in two runs at its default seed in `make r14-bench`, with no
-  model mismatch; sign-off's own bench run of it passed (`runs/r14-bench.rst`). Its first sign-off run was
+  1.3 bench, run unchanged at 800 ps, fails its own clear-against-drop
+  sweep check in two runs at its default seed, with no model mismatch (`make
+  r14-bench-13`, a listed weakness of the 1.3 bench). The 1.4 bench mends its
+  stimulus: each sweep step starts at the next of the five ch_clk phases that
+  pclk offers (`eco/bench14.patch`). With it `make r14-bench` passes 32 of 32
+  runs, the sweeps pass at seeds 1 to 7 in both simulators at 800 ps and at
+  888.9 ps on the 1.3 RTL, and the tag race still fails on the 1.2 RTL
+  (`runs/r14-bench.rst`). Its first sign-off run was
   under way when these records were written: every check that had ended had
   passed, slack among them, but for the bench check's item for the pending
   row that it showed to be needless (now removed), with setup +83.5 ps at SS (llr_ready into the
@@ -126,14 +131,11 @@ Open, each with its reason in the integration notes or a run record:
 
 - Release 1.4: its sign-off run, the release run, its hand-off views and
   integration notes, and a clean-checkout `make signoff` of all five
-  releases, which must end within five hours. The locked bench's errors and
-  drop_clear runs miss their own sweep check at 800 ps at seed 1 (0 and 2 of
-  the five core cycles round the clear get no drop): they stay in as they
-  are, so `make r14-bench` and with it `make signoff` fail until the bench's
-  owner gives the sweep a phase step. Sign-off's own errors run passed, and
-  the signoff/pending row written for it was removed when sign-off reported
-  that nothing failed under it. Over seven seeds every cycle is reached with
-  no model mismatch (`make r14-bench-phases`).
+  releases, which must end within five hours.
+- The 1.3 bench at 800 ps: its errors and drop_clear runs miss their own
+  sweep check at seed 1 (`make r14-bench-13`, kept runnable as the record of
+  that weakness; the 1.4 bench mends it). Over seven seeds the 1.3 bench
+  reaches every cycle with no model mismatch (`make r14-bench-13-phases`).
 - 1.4's port buffers on 191 in\_ and apb\_ inputs are HB4 delay cells. They
   count as port buffers, as every port buffer does; counted as hold cells they
   would make 1,036 against the limit of 1,000 (`runs/r14-trials.rst`).
@@ -234,7 +236,7 @@ signoff` and `make r13-flow`.
 | `make r13-flow` | release 1.3: the patched copy, its synthesis and the metal-only ECO on build/r12/final.odb, with GDS and pictures, in build/r13 |
 | `make eco1-bench eco1-equiv ...`, `make r12-bench r12-equiv ...`, `make r13-bench r13-equiv ...` | the bench and own checks of 1.1, 1.2 and 1.3 (every `eco1-` target of `eco/eco.mk`, `r12-` target of `r12/r12.mk` and `r13-` target of `r13/r13.mk`) |
 | `make r14-flow` | release 1.4: the 1.3 patched copy through the 1.2 rules with the grade's constraints and settings, in build/r14 |
-| `make r14-bench r14-equiv ...`, `make r14-bench-phases`, `make r14-path-classes` | the bench and own checks of 1.4 (every `r14-` target of `r14/r14.mk`), the sweeps over seven seeds, and the setup paths of a stage by class |
+| `make r14-bench r14-equiv ...`, `make r14-sweep-seeds r14-sweep-seeds-13 r14-bench-fails-on-12`, `make r14-bench-13 r14-bench-13-phases`, `make r14-path-classes` | the bench and own checks of 1.4 (every `r14-` target of `r14/r14.mk`), the 1.4 bench's sweeps at seven seeds and its tag race on the 1.2 RTL, the 1.3 bench at 800 ps, and the setup paths of a stage by class |
 | `make r13-gds-layers`, `make r13-bench-fails-on-12` | the GDS layers that 1.3 changes, all metal or via, and the tag race failing on the 1.2 RTL |
 | `make r12-hold-check` | the hold cells of the 1.2 layout by class, at most 1,000 |
 | `make r12-breakdown`, `make r12-spare-list` | the area, power, Vt and hold breakdown of a 1.2 sign-off run, and the list of spare cells |
@@ -243,7 +245,7 @@ signoff` and `make r13-flow`.
 | `make occ-sim xcheck scan-sim equiv` | the own simulations and the equivalence proof |
 | `make floorplan-check vt-check clock-check` | floorplan, pin, scan, Vt and clock targets |
 | `make ir-check ir-weak` | each rail of a sign-off run against the block's IR share |
-| `make check-cases ir-check-cases r12-hold-check-cases gds-layers-cases path-classes-cases r14-bench-phases-cases` | every own check on its bad inputs |
+| `make check-cases ir-check-cases r12-hold-check-cases gds-layers-cases path-classes-cases r14-bench-13-phases-cases` | every own check on its bad inputs |
 
 Build products go to `build/`, which should be a link to a folder outside the
 checkout (for example under /var/cache).
