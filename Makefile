@@ -196,3 +196,4 @@ include eco/eco.mk
 include r12/r12.mk
 include r13/r13.mk
 include r14/r14.mk
+include wide/wide.mk

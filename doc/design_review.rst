@@ -9,7 +9,8 @@ found R14 to R16, and the review of the release-1.1 change (DROP_COUNT cleared
 by a write) found R17. The review of the release-1.2 clock structure, made from
 the requirements and the plan alone, found R18 to R24, and the review of the
 release-1.3 change (a drop that meets an ERROR.drop clear loads ERROR_TAG)
-found R25. Each row gives the failing case, its severity (S for wrong data, a missed
+found R25. The review of the release-1.5 plan (four 256x256 banks), made from
+the requirements, the interface and that plan section alone, found R26 to R31. Each row gives the failing case, its severity (S for wrong data, a missed
 target or a blocked hand-off, M for a budget or closure risk), the fix that the
 plan specifies for the design, the run that covers it, and that run's outcome
 where it has been run. Bench runs are named as the testbench names them, and
@@ -396,6 +397,73 @@ sign-off checks by their group in the sign-off command.
        run. At the ports the release sweep also accepts the 1.2 outcome, so
        there only the same-cycle sweep and its replay after a reset tell the
        releases apart (runs/r13-eco.rst)
+
+   * - R26
+     - M
+     - The 1.5 plan let every column read wait as long as in its schedule
+       table. Columns would then be six cycles apart and a codeword would
+       take 768 cycles, not the 540 in which the next one arrives.
+     - The plan gives the worst case, 768 cycles, within the interface's
+       1,024, and rests the mean on the workload run: updates run one a
+       cycle only while the FIFO drains, so the mapper gets a group every
+       other cycle.
+     - workload and mapping runs of the 1.5 bench (ingress_stall_cycles 0,
+       ingress_permille 1,000, map_cycles 256)
+     - Not run yet
+   * - R27
+     - M
+     - Two or three dies streaming slots in column step (A35, B35, A36, B36)
+       put beats on one group in turn, 1.5 or 1.67 core cycles a beat
+       against 1.406 at full ingress, so the FIFO fills in about 180 cycles
+       and in_ready falls. Inherited from 1.0, and not named in the plan.
+     - The plan names the case. The interface leaves stalls from bank
+       conflicts out of its one-beat-a-cycle promise, and the wide banks
+       neither add nor remove it.
+     - A directed run with two and three dies in column step that counts
+       in_ready low cycles, proposed as a listed case
+     - Open: the directed run is not written
+   * - R28
+     - M
+     - The plan let nets leave a lane channel over a bank on M5 to M7, but
+       M5 and M7 run north to south, so only M6 crosses a bank sideways. It
+       also left open how the south leg's 85 crossbar nets enter its
+       channel.
+     - The plan names M6 for sideways escapes and brings the crossbar in at
+       the south channel's north end beside the gather, 341 of about 700
+       vertical tracks (49%), or over bank 1 on M6.
+     - The congestion report of the first global route of 1.5, with M6 use
+       over banks 1 and 2
+     - Not run yet
+   * - R29
+     - S
+     - No traffic at the ports can take a count past 15, so the saturation
+       of the 256 increments is never exercised, and a mutant that wraps 15
+       plus one to 0 survives every top-level run.
+     - A bank-lane test of its own presents a count of 15 with every sense
+       bit set and expects 15, beside 14 plus one, 0 plus one and first-read
+       writes.
+     - The bank-lane test (tests/lane), and its run on a lane with the
+       saturation removed, which must fail
+     - LANE29
+   * - R30
+     - M
+     - The derivative's premise, the second controller's memory library and
+       its 4.0 mW a wide bank, are in neither the requirements nor the
+       interface, yet they carry the IR and power figures.
+     - The plan cites the derivative's locked sign-off limits, which are the
+       1.125 GHz part's but for the macros' power.
+     - Sign-off's lock check, which fails while the limits file is missing
+       or differs from the locked copy
+     - Passed: lock check, 3 of 3 items, in run r14-record
+   * - R31
+     - M
+     - The plan's 51.9% utilization counts the wide bank at its LEF outline.
+       Its Liberty area is 41.1 um2 smaller, which would read 51.4%, and the
+       plan named neither basis nor tolerance.
+     - The plan states that the floorplan check counts the LEF outlines, as
+       for 1.0.
+     - The floorplan check on the first 1.5 floorplan
+     - Not run yet
 
 A row counts as covered once its runs have passed, and the run records hold
 the figures. Later changes of the architecture get the same review before they

@@ -1359,6 +1359,438 @@ Three changes of the hold repair, each from what the first layout showed
   port needed one or two hold cells behind its buffer; the buffer now gives
   that delay itself, and the port-net chain adds only what is left.
 
+Release 1.5, the wide-bank derivative
+-------------------------------------
+
+A second controller uses a memory library whose accumulator macro is 256
+words of 256 bits, and release 1.5 is the block for it. It keeps exactly the
+1.3 function, the 1.125 GHz part's clocks, modes, port budgets and throughput,
+and the ports, pins, pin order and 221.4 um L outline of 1.0, so that a top
+level takes it in the same place. The accumulator is held in four 256x256
+banks, so with the table memory the block has five SRAMs in place of nine.
+Nothing changes at the ports or in the registers. Its limits are the derivative's locked sign-off limits, which are those of
+the 1.125 GHz part but for the macros' power (4.0 mW for each wide bank and
+0.5 mW for the table memory at full rate), and the sign-off configuration is summer_llr_wide. Nothing of 1.5 has
+been built yet. Every 1.5 figure below is derived from the kit's views, the
+1.3 RTL and the 1.2 breakdown (run r12-signoff), and is an estimate until the
+first layout.
+
+In the kit the macro is fakeram7_256x256, 33.25 by 84 um. In R0 its 523 signal
+pins (256 rd_out, 256 wd_in, 8 address, we_in, ce_in and clk) lie on M4 along
+the west edge at a 0.144 um pitch, with rd_out in the lowest 36.7 um, wd_in
+from 39.7 to 76.5 um, the address at 80 um and the other three at the top. It
+obstructs M1 to M4 over its whole area, its supply pins are M4 bars
+across its width, and it has no write mask. Its Liberty view gives the same
+figures as the 256x128 bank's: 218 ps from clock to output, 50 ps of setup and
+of hold, 25 fF on the clock pin and 5 fF on the others, 1.345 pJ a clock edge
+and 128.9 uW of leakage. Both views are abstract and typical-only. The kit's
+simulation model ORs each write into the old word, like its other models, so
+simulation uses our own overwrite model of this macro too.
+
+Storage
+~~~~~~~
+
+A 256-bit word holds 64 cells, so a beat's 128 cells fill two words and a slot
+fills 256 words. Four slots of 256 words fill exactly four banks of 256 words.
+Group and address follow from the beat column c as in 1.0, with group c[0] and
+address ``{s, c[6:1]}``. Each group has one bank in each leg. Bank b is
+``{c[0], h}``, where h is 0 in the west leg and 1 in the south leg, so banks 0
+and 2 are west and banks 1 and 3 south.
+
+Cell i of a beat (0 to 127) goes to leg ``h = i[5]`` and to position
+``k = {i[6], i[4:0]}`` of that leg's word, in bits ``[4k+3:4k]``. The output
+order forces the leg. Cell i leaves on beat 2c + i[6] in lane i[5:0], so bit 5
+of the cell index is what separates lanes 0 to 31 (west half) from lanes 32 to
+63 (south half), and each mapper half then reads only the banks of its own leg.
+Position k puts the cells of the first output beat in bits [127:0] and those of
+the second in bits [255:128], so a half maps the low half of its word first and
+shifts the word by 128 bits for the second beat, as it does in 1.0. A wide bank
+thus holds what the two banks of a 1.0 pair held, each 1.0 word in the same
+bits of one half: bank 0 keeps 1.0's banks 0 and 2, bank 1 keeps 1 and 3, bank
+2 keeps 4 and 6, and bank 3 keeps 5 and 7. A word still holds the cells of one
+column of one slot and nothing else.
+
+The beat of slot 2, rank 1, byte column 0x230 (section Accumulator banks) has
+beat column c = 35. Since c[0] = 1 it goes to group 1, which is bank 2 (west)
+and bank 3 (south), both at address ``{2'b10, 6'b010001}`` = 0x91. It carries
+cells 4,480 to 4,607 of the codeword.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sense bits
+     - Cells
+     - Bank
+     - Bits
+     - Output
+   * - in_data[31:0]
+     - 4,480 to 4,511
+     - 2
+     - [127:0]
+     - beat 70, lanes 0 to 31
+   * - in_data[63:32]
+     - 4,512 to 4,543
+     - 3
+     - [127:0]
+     - beat 70, lanes 32 to 63
+   * - in_data[95:64]
+     - 4,544 to 4,575
+     - 2
+     - [255:128]
+     - beat 71, lanes 0 to 31
+   * - in_data[127:96]
+     - 4,576 to 4,607
+     - 3
+     - [255:128]
+     - beat 71, lanes 32 to 63
+
+Sense bit in_data[37] is cell 4,517 (i = 37, binary 0100101). It sits in bank 3
+at k = 5, bits [23:20] of address 0x91, and its LLR leaves on beat 70, lane 37.
+Sense bit in_data[101] (binary 1100101) is cell 4,581, in bank 3 at k = 37,
+bits [151:148], and leaves on beat 71, lane 37. The first beat of column 35 to
+arrive writes the 128 counts of both words without reading, and later ranks add
+to them. At LANES = 32 a half maps bits [63:0], [127:64], [191:128] and
+[255:192] in turn, which are its cells of beats 4c to 4c + 3 in the order of
+the interface specification.
+
+Schedule
+~~~~~~~~
+
+The bank scheduler is unchanged. Every operation still reserves a whole group
+of 512 bits, now two banks, and a beat takes one word in each, so each wide
+bank sees exactly the operation stream that each 1.0 bank of its group saw. A
+group is still busy 384 of 540 cycles at full rate with three reads a codeword
+(section Bank scheduler). Conflict-free beats alternate between groups and
+issue one a cycle (1,000 core cycles per 1,000 beats, limit 1,200), and
+column reads alternate between groups every other cycle with two beats each,
+which is 64 LLRs a cycle and a codeword in 256 cycles.
+
+Two things change. A leg's share of a beat, which 1.0 split over the two banks
+of a pair, lands in one bank, so the two banks that face each other across a
+channel are of different groups and serve alternate columns. A column read gets
+each half's 64 cells from one bank instead of two. Neither puts two accesses on
+one bank in a cycle. A read-modify-write issued in cycle t reads at t+2, writes
+at t+3 and holds its group at t+1, so the group's next access comes at t+4. A
+first read or a column read issued at t takes its banks at t+2 only, so the
+next access comes at t+3, and a beat and a column read never issue to one group
+in one cycle. This is the argument of 1.0 with two banks a group in place of
+four.
+
+The table runs the column reads C0 and C1 of a complete slot against
+read-modify-write beats at one a cycle, B1 (issued in cycle 0) and the other
+odd beats in group 0, even beats in group 1. A bank entry is the access whose
+address both banks of the group take at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 24 24
+
+   * - Cycle
+     - Issued
+     - Banks 0 and 1 (group 0)
+     - Banks 2 and 3 (group 1)
+   * - 1
+     - B2. C0 refused, group 0 held by B1
+     -
+     -
+   * - 2
+     - B3. C0 refused, B3 takes group 0
+     - read B1
+     -
+   * - 3
+     - B4. C0 refused, group 0 held by B3, priority from the next cycle
+     - write B1
+     - read B2
+   * - 4
+     - C0. B5 waits behind the priority, B6 behind B4's hold
+     - read B3
+     - write B2
+   * - 5
+     - B5
+     - write B3
+     - read B4
+   * - 6
+     - B6. C1 refused, B6 takes group 1
+     - read C0
+     - write B4
+   * - 7
+     - B7. C1 refused, group 1 held by B6
+     - read B5, the halves take C0
+     -
+   * - 8
+     - B8. C1 refused, B8 takes group 1
+     - write B5
+     - read B6
+   * - 9
+     - B9. C1 refused, group 1 held by B8, priority on
+     - read B7
+     - write B6
+   * - 10
+     - C1. B10 waits behind the priority, B11 behind B9's hold
+     - write B7
+     - read B8
+   * - 11
+     - B10
+     - read B9
+     - write B8
+   * - 12
+     - B11
+     - write B9
+     - read C1
+
+C0 is granted in the fourth cycle of its request and C1 in the fifth, the
+bounds of section Bank scheduler. In cycle 7 the halves take C0's words from
+the macros' output registers on the edge at which B5's read replaces them, so
+C0 arrives whole. If every column read waited as long as C1 does here, columns
+would be six cycles apart and a codeword would take 768 cycles, within the
+interface's bound of 1,024. They do not wait that long on average: updates run
+one a cycle only while the FIFO drains a backlog, about 28 cycles at the
+ingress rate of 0.711 beats a cycle, and the mapper then gets a group every
+other cycle. The 1.3 workload run, which is the same stream per group, keeps
+up with full-rate ingress at three reads a codeword (ingress_stall_cycles 0,
+ingress_permille 1,000), and the 1.5 workload run must show the same.
+
+One order of beats costs more, in 1.0 as in 1.5. Two dies streaming two slots
+in column step (A35, B35, A36, B36) put two beats on one group in turn, which
+takes 1.5 core cycles a beat (three dies, 1.67) against 1.406 at full ingress,
+so the FIFO fills in about 180 core cycles and in_ready falls. The interface
+leaves stalls from bank conflicts out of its promise of a beat each ch_clk
+cycle, and the wide banks neither add nor remove the case.
+
+A first read holds no group. Had B3 been one, it would have written in cycle 4,
+and C0 would have been granted in cycle 3. No first read reaches a slot that is
+being mapped out, since the check drops beats to a complete or mapping slot
+(cause 2). The slot returns to idle on the second edge after the grant of its
+last column read, one edge before the banks read that column, and a first read
+of the re-armed slot is checked no earlier than two edges after the last
+grant and writes no earlier than the fourth, after the banks have read the
+last column. The counts cannot pass 15 for any traffic at the ports (at most
+15 reads, and a full column drops the next beat with cause 5), so the
+saturation at 15 remains the guard that the interface specification gives.
+Because no port traffic reaches it, a lane test of its own presents a count of
+15 with every sense bit set and expects 15 back. The goals of 1.5 can therefore all be
+met as written. The wide banks bring no conflict that 1.0 did not have, and
+neither the function nor the ports need to change.
+
+Units at their size
+~~~~~~~~~~~~~~~~~~~
+
+The 1.5 RTL is the 1.3 RTL with a patch for the bank shape, applied to a copy
+like the 1.1 and 1.3 patches, with the second controller's memory library,
+which the wide-bank limits name, as its reason. The aligner, scheduler, slot
+tracker, mapper control, output paths, table memory, APB, OCCs and resets are
+unchanged. Because the patch changes the banks, this section goes through the
+design review like the plan before the patch is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Unit
+     - 1.3
+     - 1.5
+   * - bank_lane
+     - Eight lanes, GROUP = b/4, sense bits ``in_data[32(b%4) +: 32]``.
+       Command and write registers (four flags, two 8-bit addresses, two
+       copies of 32 sense bits), 32 saturating 4-bit increments, 128-bit write
+       select, sram_256x128, lane clock gate. 84 registers a lane, 672 in all
+     - Four lanes, GROUP = b/2, sense bits ``{in_data[64+32h +: 32],
+       in_data[32h +: 32]}`` with h = b%2. Command and write registers (four
+       flags, two 8-bit addresses, two copies of 64 sense bits), 64 saturating
+       4-bit increments, 256-bit write select, sram_256x256, lane clock gate.
+       148 registers a lane, 592 in all
+   * - sram_256x256
+     -
+     - Wrapper of fakeram7_256x256 with the ports of sram_256x128 at 256 bits
+   * - mapper_half (x2)
+     - Gathers the two 128-bit words of its leg from two banks, LANES/2 lanes
+     - Gathers one 256-bit word from bank h or 2 + h. Shift, table copies,
+       selects and output path unchanged, LANES/2 = 32 lanes
+
+The accumulation loop stays one cycle, from the macro's output register through
+the lane's 64 increments to the same bank's write data. Its budget is that of
+1.0, 888.9 - 26.7 - 1.1 x 218 - 1.1 x 50, about 565 ps for the increments and
+wires (estimate), since the wide view's figures equal the narrow one's.
+rd_out[i] and wd_in[i] are 39.7 um apart (39.2 um on the narrow macro). The
+write select's control drives 256 loads instead of 128, one buffer stage more.
+The 1.0 loops kept at least 195 ps of slack at placement (run
+first-placement).
+
+The 1.3 bench runs on 1.5 with one change, in its bank probe (banks of a group
+written together at ``{s, c[6:1]}`` within the update latency), which takes
+four banks, two a group. No cycle of the pipeline or scheduler changes, so
+every bench figure should equal that of 1.3. The SRAM wrapper test covers
+sram_256x256 with our own model.
+
+Floorplan
+~~~~~~~~~
+
+Each leg holds one pair: the group 0 bank in R180 (pins east), a 21.6 um pin
+channel and the group 1 bank in MX (pins west). As in 1.0 both orientations put
+the clock pin at the south end and the read data at the north end, and both pin
+edges face the channel that holds the two lanes. The macro stage places them by
+query from the L's corners with the 1.0 rules, which give these lower left
+corners (the stage prints the ones it takes): bank 0 (gen_lane[0]) in R180 at
+(3.24, 135.00) and bank 2 in MX at (58.10, 135.00) in the west leg, and bank 1
+in R180 at (130.09, 3.24) and bank 3 in MX at (184.95, 3.24) in the south leg.
+The table memory stays in MX at (83.16, 57.24).
+
+A leg spans 2 x 33.25 + 21.6 = 88.1 um, against 90.7 um in 1.0. The west leg
+ends at x = 91.35 um, 19.4 um from the notch edge (17 um in 1.0), and the south
+leg starts 19.4 um east of the inner corner. The heights are those of 1.0, so
+the band under the west leg and the 21 um strip over the south leg are
+unchanged. Each macro keeps its 1.08 um halo. The channel keeps 19.44 um of
+rows between halos, the legs' halos stay at least 28 um from the table
+memory's, and no two halos meet. The macros take 11,874.2 um2 at their LEF size
+(11,938.1 in 1.2), so utilization at the floorplan is about 51.9% in the
+unchanged outline (52.2% in 1.0). The Liberty view gives the wide bank 41.1
+um2 less than its LEF outline, which would read 51.4%. The floorplan check
+counts the LEF outlines, as it does for 1.0. The power grid is unchanged, and the macro grid ties each wide
+bank's M4 bars to the six or seven M5 strap pairs that cross it.
+
+The channel width comes from the pins. A wide macro has 523 signal pins on its
+84 um edge, 6.9 per um in the data fields, where the 256x128 had 267 at half
+that density. M4 has 20.8 tracks per um, so in the data fields every third
+track ends on a pin, and of the 1,750 tracks along the edge 1,227 stay free for
+the lanes' own wiring. The facing pins of the two banks lie on the same tracks,
+because both orientations mirror the macro in y, and each pin leaves on its own
+track towards the middle of the channel. The macros end M1 to M4 at their
+edges, so a net leaves the channel by its ends, or sideways over a bank on M6,
+since M5 and M7 run north to south. The
+busiest cut across the channel lies between the read and write fields, where
+every bit's loop of both banks crosses once.
+
+That cut carries 512 loop nets, 640 if the sense bits cross it too. The
+vertical layers give 27.8 tracks per um on M3, 20.8 on M5 and 15.6 on M7, so a
+21.6 um channel has 600, 450 and 337 tracks, or about 1,300 with the straps on
+M5 and M7 taken out, and the cut is at most 49% full. The 10.8 um channel of
+1.0 carried 256 loop nets, 320 with the sense bits, against about 650 tracks,
+the same share, and its channels routed with no marker (run first-route). Twice
+the 1.0 width therefore keeps the 1.0 load per track, and the rows hold the two
+lanes at about the 1.0 density.
+
+The crossbar that turns the corner keeps its 1.0 content, 85 nets a leg: the
+update half-beat (64 sense bits, the 8-bit address, group, first and valid)
+and the mapper command (valid, group and 8-bit address). The south leg's 85
+nets enter its channel at the north end beside the 256 gather nets, 341 of
+about 700 vertical tracks (49%), or over bank 1 on M6 across its write field
+(573 tracks). In 1.0 these reached
+two channels about 27 um apart, and now they reach one, which lies about 22 um
+nearer the corner quarter than 1.0's outer channel. The path from the issue
+registers keeps the 1.0 budget of about 770 ps with up to 50 ps of wire.
+
+Each mapper half gathers 256 bits a column read. The two banks it chooses
+between face each other across its channel with rd_out[i] of both at one
+height, so the group select of each bit can sit between its two pins and 256
+nets leave the channel for each half, where 512 came to a 1.0 half from two
+channels. The west half takes its nets east over bank 2 on M6 across the
+36.7 um read field (573 tracks, about 490 clear of the straps, 52% used) into
+the column by the notch where its output registers stand. The south half takes
+them out of the channel's north end into the strip under the notch on M5 and M7
+(about 700 tracks, 36% used).
+
+The spare clusters keep out of the lane channels. A keep-out round each pair
+with its channel (halo plus 2 um) leaves exactly the 15 grid points of 1.2,
+and with the 13 clusters at the control logic that gives 1.2's 28 clusters and
+364 cells. Kept out macro by macro, the 7 by 7 grid would put six more clusters
+into the channels, on the tracks of the loops. The floorplan check takes four
+banks, the even ones in the northwest quarter.
+
+Clock
+~~~~~
+
+The clocks, modes, OCCs and tree rules are those of 1.2, and core_clk has five
+SRAM clock sinks instead of nine. Each bank's clock buffer (SLVT BUFx24) hangs
+on its lane gate's output beside the gate, and the table memory keeps the 1.0
+rule. The two clock pins of a channel sit within 0.3 um of the macros' south
+edges, 21.6 um apart, so both lane gates and their buffers stand at the
+channel's south end. A lane gate now clocks 148 registers and its bank where
+1.2's clocked 84, so the four lane gates take ICGx2 in SLVT in place of ICGx1
+to drive the larger leaf level at 1.2's slew. The farthest lane registers stand
+about 22 um nearer the core_clk pin than in 1.0. The targets stand: insertion
+within 350 ps in func and capture and skew within 80 ps, measured by the clock
+check on the final layout. The 1.2 layout reached 310.0 ps late-derated and
+41.0 ps (run r12-signoff), and the 40 ps spare covers one more leaf level
+(about 20 ps at SS) should the tree builder add one below a lane gate.
+
+Budgets
+~~~~~~~
+
+The timing budgets of section Budgets hold unchanged, since the clocks, the
+SRAM view's figures, the pipeline and the ports are those of 1.3. The layout is
+made by the 1.2 variant of the flow with 1.2's constraints, whose 10% derate of
+the typical-only views now names fakeram7_256x256, and with the three
+hold-repair changes of 1.4 (section Hold cells), which took the 1.4 count from
+1,086 to 845. The goals are those of 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Budget
+     - 1.2 (run r12-signoff)
+     - 1.5 estimate
+     - 1.5 goal
+   * - Power at TT on the workload
+     - 57.8 mW
+     - about 47 mW
+     - at most 57.8 mW
+   * - of it clock network, registers, combinational
+     - 5.13, 8.30, 3.14 mW
+     - about 5.0, 8.2, 3.1 mW
+     -
+   * - of it SRAM internal, switching, leakage, fixed
+     - 22.62, 0.99, 1.16, 16.50 mW
+     - about 12.8, 1.0, 0.64, 16.50 mW
+     -
+   * - Cell area, taps left out, spares counted
+     - 6,160.8 um2
+     - about 6,120 um2
+     - at most 6,823.4 um2
+   * - of it logic, registers, clock cells
+     - 2,065.2, 3,546.1, 230.2 um2
+     - about 2,057, 3,516.9, 227.5 um2
+     -
+   * - of it hold cells, repair buffers, spares
+     - 76.8, 195.6, 46.9 um2
+     - about 76, 196, 46.9 um2
+     -
+   * - Hold cells
+     - 988
+     - about 970 with 1.2's repair, fewer with 1.4's
+     - at most 1,000
+   * - Setup and hold slack at sign-off
+     - +102.9 and +12.3 ps
+     -
+     - at least +50 and +10 ps (hold at FF)
+   * - Spare cells
+     - 364 in 28 clusters
+     - 364 in 28 clusters
+     - as in 1.2
+
+The registers lose 80 flops (29.2 um2 at the SDFH area) and about 0.13 mW,
+80/672 of the lane registers' 1.13 mW. Half the lanes' address and control
+logic goes (about 8 um2), and so do four lane gates and four BUFx24 with their
+wires. The SRAM inputs, where nearly half the hold cells stand (460 of 988 in 1.2), fall
+from 1,178 to 1,138 pins, since the 1,088 data pins stay.
+
+The SRAM figures rest on the kit's views. The table memory runs on the ungated
+core clock, which is 3.0 mW of clock-pin power, and each 1.2 bank took about
+2.45 mW, the clock-pin energy of a lane gate open in about four cycles of five.
+A wide bank is clocked in the same cycles and its view charges the same energy
+an edge, so the four banks take about 9.8 mW where the eight took 19.6 mW. That
+10 mW comes from the view, not from the macro. If a real 256x256 macro took
+twice the clock energy and leakage of the 256x128, as the limits' fixed 4.0 mW
+assumes for its accesses, the SRAMs would take 1.2's 41.3 mW and the block
+about 57.6 mW, 0.2 mW inside the goal. The goal holds either way, and the plan
+does not spend the saving.
+
+Static IR drop stays within the block's 1.5% share. The fixed power per um2
+over a wide bank equals that over a narrow one (4.0 mW on 2,793 um2, 2.0 mW on
+1,404 um2), the bumps and grid are unchanged, and the total is at most 1.2's,
+which read 1.34% on VDD and 1.38% on VSS (run r12-signoff). The flow's drop
+estimate takes 4.0 mW for each wide bank.
+
 Sizing with LANES
 -----------------
 
