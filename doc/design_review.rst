@@ -444,7 +444,10 @@ sign-off checks by their group in the sign-off command.
        writes.
      - The bank-lane test (tests/lane), and its run on a lane with the
        saturation removed, which must fail
-     - LANE29
+     - Passed: make wide-lane (64 cells) and make r13-lane (32 cells) in
+       both simulators, and make wide-lane-cases fails the wrapping lane
+       (run wide-bench, runs/wide-bench.rst). The top-level bench still
+       cannot see it, so a saturation mutant survives there
    * - R30
      - M
      - The derivative's premise, the second controller's memory library and
