@@ -7,11 +7,12 @@ EQUIV_THREADS ?= 8
 # folder of write_hints, which holds them
 EQUIV_HINTS ?= in/stages
 
-# The synthesis libraries, slow corner, macros last
+# The synthesis libraries, slow corner, macros last (release 1.5 names its own macros)
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_MACROS ?= fakeram_256x128 fakeram_256x64
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
   $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-  $(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)/fakeram_256x64.lib
+  $(patsubst %,$(EQUIV_LIB_DIR)/%.lib,$(EQUIV_MACROS))
 
 # $(call equiv_stages,STAGES_DIR,OUT_DIR,SDC,RTL_FILES): the flow's synthesis, with its inner stages as hints
 equiv_stages = EQUIV_SYNTH_SCRIPT=$(EQUIV_SYNTH_SCRIPT) $(SYNTH_TOOL) tools/equiv_synth.tcl $(1) $(2) $(3) $(4)
