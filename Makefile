@@ -8,6 +8,12 @@ RTL := rtl/summer_llr.sv $(filter-out rtl/summer_llr.sv,$(sort $(wildcard rtl/*.
 SDC := sdc/func.sdc
 SDC_FILES := $(sort $(wildcard sdc/*.sdc sdc/*.tcl))
 SETTINGS := flow/settings.tcl
+# Scripts that a later release with other macros gives its own (wide/wide.mk)
+MACRO_STAGE ?= flow/macros_pins_pdn.tcl
+MACRO_PLACEMENT ?= flow/macros.tcl
+FLOW_CHECKS ?= flow/checks.tcl
+PICTURE_SCRIPT ?= flow/picture.tcl
+GDS_SCRIPT ?= flow/gds.py
 
 .DEFAULT_GOAL := place
 
@@ -53,7 +59,7 @@ synth: $(BUILD)/synth.v
 $(BUILD)/1_floorplan.inputs: $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) FORCE
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
-$(BUILD)/2_macros.inputs: $(BUILD)/1_floorplan.odb flow/macros_pins_pdn.tcl flow/macros.tcl flow/pins.tcl \
+$(BUILD)/2_macros.inputs: $(BUILD)/1_floorplan.odb $(MACRO_STAGE) $(MACRO_PLACEMENT) flow/pins.tcl \
   flow/pdn.tcl $(SETTINGS) FORCE
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
@@ -73,7 +79,7 @@ $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.inputs
 	$(call timed,1_floorplan,$(call layout,flow/floorplan.tcl))
 
 $(BUILD)/2_macros.odb: $(BUILD)/2_macros.inputs
-	$(call timed,2_macros,$(call layout,flow/macros_pins_pdn.tcl))
+	$(call timed,2_macros,$(call layout,$(MACRO_STAGE)))
 
 $(BUILD)/3_swap.odb: $(BUILD)/3_swap.inputs
 	$(call timed,3_swap,$(call layout,flow/scan_swap.tcl))
@@ -94,16 +100,16 @@ floorplan: $(BUILD)/2_macros.odb
 place: $(BUILD)/placed.def
 
 # picture, drawn by OpenROAD since the layout tool draws none
-$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
+$(BUILD)/placed.png: $(BUILD)/placed.def $(PICTURE_SCRIPT)
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	  openroad -exit $(PICTURE_SCRIPT) > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 picture: $(BUILD)/placed.png
 
 # CI: through global placement, with the flow checks and a DEF for the early sign-off run
-$(BUILD)/reports/checks.rpt: $(BUILD)/4_global.odb flow/checks.tcl $(SDC_FILES)
+$(BUILD)/reports/checks.rpt: $(BUILD)/4_global.odb $(FLOW_CHECKS) $(SDC_FILES)
 	@mkdir -p $(BUILD)/reports
-	FLOW_CHECK_DB=$(abspath $<) $(call timed,checks,$(call layout,flow/checks.tcl))
+	FLOW_CHECK_DB=$(abspath $<) $(call timed,checks,$(call layout,$(FLOW_CHECKS)))
 
 $(BUILD)/early.def: $(BUILD)/4_global.odb
 	cp $(BUILD)/4_global.def $@
@@ -158,14 +164,14 @@ eco final: $(BUILD)/final.def
 # GDS: the DEF's wiring with the kit's cells, merged by KLayout
 GDS_PYTHON ?= $(PYTHON_EXE)
 
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
-	$(call timed,gds,$(GDS_PYTHON) flow/gds.py $(abspath $<) $(abspath $@))
+$(BUILD)/final.gds: $(BUILD)/final.def $(GDS_SCRIPT)
+	$(call timed,gds,$(GDS_PYTHON) $(GDS_SCRIPT) $(abspath $<) $(abspath $@))
 
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
+$(BUILD)/final.png: $(BUILD)/final.def $(PICTURE_SCRIPT)
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 || { tail -20 $(LOGS)/final_picture.log; exit 1; }
+	  openroad -exit $(PICTURE_SCRIPT) > $(LOGS)/final_picture.log 2>&1 || { tail -20 $(LOGS)/final_picture.log; exit 1; }
 
 final-picture: $(BUILD)/final.png
 

@@ -294,7 +294,7 @@ def main():
     try:
         home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
         lefs = sorted(glob.glob(f"{home}/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
-        lefs += sorted(glob.glob(f"{home}/platforms/asap7/lef/fakeram_256x*.lef"))
+        lefs += sorted(glob.glob(f"{home}/platforms/asap7/lef/fakeram*_256x*.lef"))
         if len(lefs) < 5:
             raise Failure(f"kit LEFs missing under {home}")
         sizes, outputs, inputs = read_lefs(lefs)

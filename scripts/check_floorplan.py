@@ -450,7 +450,7 @@ def check(arguments):
             continue
         if component["orient"] not in LEGAL_ORIENTATIONS:
             fail(f"macro {name} is in orientation {component['orient']}, allowed are R0, MX, MY and R180")
-        if component["master"] == BANK_MASTER:
+        if component["master"] == arguments.bank_master:
             match = re.search(r"gen_lane\[(\d+)\]", name)
             if not match:
                 fail(f"bank {name} has no gen_lane index")
@@ -460,8 +460,9 @@ def check(arguments):
             tables.append(rectangle(component, masters[component["master"]]))
         else:
             fail(f"macro {name} of {component['master']} is not a bank or the table")
-    if sorted(banks) != list(range(8)) or len(tables) != 1:
-        fail(f"found banks {sorted(banks)} and {len(tables)} table macros, expected banks 0 to 7 and one table")
+    if sorted(banks) != list(range(arguments.banks)) or len(tables) != 1:
+        fail(f"found banks {sorted(banks)} and {len(tables)} table macros, expected banks 0 to {arguments.banks - 1} "
+             "and one table")
     for bank, bank_box in sorted(banks.items()):
         quarter = "northwest" if bank % 2 == 0 else "southeast"
         if not inside(bank_box, quarters[quarter]):
@@ -820,6 +821,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--chains", help="chain list written by the flow: chain, position, instance, domain")
+    parser.add_argument("--bank-master", default=BANK_MASTER, help="master of the accumulator banks")
+    parser.add_argument("--banks", type=int, default=8, help="number of accumulator banks")
     arguments = parser.parse_args()
     try:
         problems, notes = check(arguments)

@@ -29,7 +29,7 @@ def classify(path):
     cells = path["cells_seen"]
     if path["group"] == "path delay" or path["group"] == "asynchronous":
         return "bounded crossings and resets"
-    if "fakeram_256x128" in cells:
+    if cells & {"fakeram_256x128", "fakeram7_256x256"}:
         return "bank SRAM paths (accumulation loop)"
     if "fakeram_256x64" in cells:
         return "table SRAM paths (LLR select)"

@@ -54,7 +54,7 @@ equiv: $(EQUIV_DESIGN)
 	  || $(call fail,equiv,reference not written (see $$dir/reference.log)); \
 	$(call equiv_job,$$dir/job.yaml,in/netlist.v,$(EQUIV_CLOCKS),$(EQUIV_CONSTANTS),proof); \
 	$(call equiv_prove,$$dir,job.yaml,$$dir/proof.log); status=$$?; \
-	cells=$$(grep -cE '^ +([A-Za-z0-9_]+_ASAP7_75t_[LRS]+|fakeram_[0-9x]+) ' $$dir/in/netlist.v); \
+	cells=$$(grep -cE '^ +([A-Za-z0-9_]+_ASAP7_75t_[LRS]+|fakeram7?_[0-9x]+) ' $$dir/in/netlist.v); \
 	flops=$$(grep -cE '^ +(SDFH|DFF)[A-Za-z0-9]*_ASAP7' $$dir/in/netlist.v); \
 	figures="$(notdir $(EQUIV_DESIGN)), $$cells cells, $$flops flops, $$(( $$(date +%s) - start )) s, exit $$status"; \
 	if [ $$status -eq 0 ]; then echo "PASS equiv: netlist of $$figures, equal to the RTL with scan_en 0"; \

@@ -13,6 +13,9 @@ WIDE_BENCH_FILES = tb/ref_model.sv tb/summer_llr_tb.sv tb/models/fakeram7_256x25
 
 .PHONY: wide-sources wide-bench wide-bench-sim wide-bench-verilator lane-test wide-lane wide-lane-cases r13-lane
 
+# In the make of the 1.2 rules for the layout (WIDE_AS_R12 below), r12/r12.mk's
+# rule makes this copy, the same way.
+ifneq ($(abspath $(R12_SRC)),$(abspath $(WIDE_SRC)))
 $(WIDE_SRC)/applied: $(ECO_BASE_FILES) $(WIDE_PATCHES)
 	rm -rf $(WIDE_SRC)
 	mkdir -p $(WIDE_SRC)/tb
@@ -22,6 +25,7 @@ $(WIDE_SRC)/applied: $(ECO_BASE_FILES) $(WIDE_PATCHES)
 	  patch -p1 -s -d $(WIDE_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
+endif
 
 wide-sources: $(WIDE_SRC)/applied
 
@@ -73,3 +77,63 @@ wide-lane-cases: $(WIDE_SRC)/applied
 	@grep -q "^FAIL bank-lane:" $(LANE_BUILD)/wrap.log \
 	  || { echo "FAIL wide-lane-cases: no result line"; cat $(LANE_BUILD)/wrap.log; exit 1; }
 	@echo "PASS wide-lane-cases: a lane that wraps 15 + 1 to 0 fails the bank lane test"
+
+# Layout of 1.5: the 1.2 rules of r12/r12.mk in a make of their own with the
+# derivative's folder, sources, synthesis script, constraints and settings, as
+# for 1.4. The stages whose 1.0 scripts name the narrow banks (macro placement,
+# flow checks, pictures and GDS) take the derivative's own scripts by the
+# Makefile's variables, so no input of an earlier release's stage changes.
+WIDE_SDC_DIR = wide/sdc
+WIDE_VARIANT ?= flow/wide/settings.tcl
+# the derivative's hooks, and 1.4's port buffers
+WIDE_STAGE_FILES = flow/wide/lane_gates.tcl flow/wide/spares.tcl flow/wide/leaf_order.tcl flow/r14/port_buffers.tcl
+WIDE_SIGNOFF ?= build/signoff/summer_llr_wide
+WIDE_MACROS = fakeram7_256x256 fakeram_256x64
+
+WIDE_AS_R12 = R12_BUILD=$(WIDE_BUILD) R12_PATCHES="$(WIDE_PATCHES)" R12_RTL="$(WIDE_RTL)" \
+  R12_SYNTH_SCRIPT=tools/synth_wide.tcl R12_SDC_DIR=$(WIDE_SDC_DIR) R12_VARIANT=$(WIDE_VARIANT) \
+  R12_EXTRA_STAGE_FILES="$(WIDE_STAGE_FILES)" R12_SIGNOFF=$(WIDE_SIGNOFF) \
+  R12_RECORD_LABEL="release 1.5" R12_RECORD_RUN=wide-signoff \
+  MACRO_STAGE=flow/wide/macros_pins_pdn.tcl MACRO_PLACEMENT=flow/wide/macros.tcl FLOW_CHECKS=flow/wide/checks.tcl \
+  PICTURE_SCRIPT=flow/wide/picture.tcl GDS_SCRIPT=flow/wide/gds.py EQUIV_MACROS="$(WIDE_MACROS)" \
+  EQUIV_SDC=$(WIDE_SDC_DIR)/func.sdc
+
+WIDE_FROM_R12 = synth ci-flow place cts route final equiv
+.PHONY: $(addprefix wide-,$(WIDE_FROM_R12))
+$(addprefix wide-,$(WIDE_FROM_R12)): wide-%:
+	@$(MAKE) --no-print-directory r12-$* $(WIDE_AS_R12)
+
+# Stage-rule targets that r12/r12.mk does not wrap, run in the 1.2 rules' make.
+# The wide-stage-NAME rules only make sense there.
+WIDE_STAGE_TARGETS = picture gds final-picture
+.PHONY: $(addprefix wide-,$(WIDE_STAGE_TARGETS)) wide-flow
+$(addprefix wide-,$(WIDE_STAGE_TARGETS)): wide-%:
+	@$(MAKE) --no-print-directory wide-stage-$* $(WIDE_AS_R12)
+wide-stage-%: r12-sources
+	@test "$(abspath $(R12_BUILD))" = "$(abspath $(WIDE_BUILD))" || { echo "wide-stage-$* runs only under make wide-$*"; exit 1; }
+	@$(R12_MAKE) $*
+
+# Every stage to GDS and the picture. The clock check of flow-final is left out,
+# since scripts/clock_check.tcl reads the narrow bank's views.
+wide-flow:
+	@$(MAKE) --no-print-directory r12-final wide-stage-gds wide-stage-final-picture $(WIDE_AS_R12)
+
+# Floorplan, pin and scan targets on the placed or final layout, with four banks
+# (WIDE_LAYOUT=build/wide/6_placed.def after placement)
+WIDE_LAYOUT ?= $(WIDE_BUILD)/final.def
+WIDE_CHECK_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_*.lef)) \
+  $(patsubst %,$(PLATFORM_LEF)/%.lef,$(WIDE_MACROS))
+.PHONY: wide-floorplan-check
+wide-floorplan-check: $(WIDE_LAYOUT)
+	@$(call require,floorplan-check,$(WIDE_LAYOUT) $(WIDE_CHECK_LEFS) $(WIDE_BUILD)/chains.txt)
+	@$(PYTHON) scripts/check_floorplan.py --def $(WIDE_LAYOUT) --lef $(WIDE_CHECK_LEFS) \
+	  --settings flow/settings.tcl flow/r12/settings.tcl $(WIDE_VARIANT) --chains $(WIDE_BUILD)/chains.txt \
+	  --bank-master fakeram7_256x256 --banks 4
+
+# Setup paths by class on a stage of the 1.5 layout, by the 1.4 rule
+# (make wide-path-classes WIDE_PATH_STAGE=6_placed)
+WIDE_PATH_STAGE ?= 6_placed
+.PHONY: wide-path-classes
+wide-path-classes:
+	@$(MAKE) --no-print-directory r14-path-classes R14_BUILD=$(WIDE_BUILD) R14_SDC_DIR=$(WIDE_SDC_DIR) \
+	  R14_VARIANT=$(WIDE_VARIANT) R14_PATH_STAGE=$(WIDE_PATH_STAGE)
