@@ -836,9 +836,13 @@ What differs from the 1.125 GHz views:
   ingress still takes a beat per ch_clk cycle, so the banks are accessed as
   often per second as at 1.125 GHz, while the power of the clock network and
   of the registers on ungated clocks rises with the clock.
-- **Bench.** The locked bench runs unchanged at 800 ps. Two of its runs miss
-  their own sweep check at the default seed (runs/r14-bench.rst), which the
-  top level should know when it reuses the bench at this clock.
+- **Bench.** The 1.4 bench is the 1.3 bench with two changes of stimulus:
+  each step of the clear-against-drop sweep starts at the next of the five
+  ch_clk phases that pclk offers, and the scan run lowers scan_en before its
+  capture raises test_mode (runs/r14-record.rst). Run unchanged at 800 ps, the 1.3 bench
+  misses its own sweep check in two runs at the default seed, because pclk is
+  exactly five core cycles (runs/r14-bench.rst). A top level that reuses the
+  bench at this clock should take the 1.4 bench.
 
 The spare cells stand in the same 28 clusters of the same thirteen cells
 (364, 1.0% of the cells), at the places that the 1.4 placement gave them,

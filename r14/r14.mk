@@ -8,8 +8,9 @@
 R14_BUILD ?= build/r14
 R14_SRC = $(R14_BUILD)/src
 # the 1.3 patches, and the 1.4 bench: the 1.3 bench with a phase step in its
-# clear-against-drop sweep (eco/bench14.patch)
-R14_PATCHES := $(R13_PATCHES) eco/bench14.patch
+# clear-against-drop sweep (eco/bench14.patch) and scan_en lowered before the
+# scan run's capture raises test_mode (eco/bench14_capture.patch)
+R14_PATCHES := $(R13_PATCHES) eco/bench14.patch eco/bench14_capture.patch
 R14_RTL = $(R14_SRC)/rtl/summer_llr.sv $(filter-out $(R14_SRC)/rtl/summer_llr.sv,$(patsubst %,$(R14_SRC)/%,$(sort $(wildcard rtl/*.sv))))
 R14_SDC_DIR = r14/sdc
 R14_SDC_FILES = $(sort $(wildcard $(R14_SDC_DIR)/*.sdc $(R14_SDC_DIR)/*.tcl))

@@ -16,6 +16,23 @@ summer_llr,setup_slack_ns,0.077731
 summer_llr,synth_cells,35750
 summer_llr,timed_endpoints,71982
 summer_llr,wire_length_um,346959
+summer_llr_1250,bench_ingress_permille,1000
+summer_llr_1250,bench_ingress_stall_cycles,0
+summer_llr_1250,bench_map_cycles,256
+summer_llr_1250,bench_peak_cycles_per_kbeat,1000
+summer_llr_1250,cell_area_um2,6171.01
+summer_llr_1250,core_area_um2,47123.7
+summer_llr_1250,die_area_um2,49018
+summer_llr_1250,excepted_endpoints,15713
+summer_llr_1250,exceptions,49
+summer_llr_1250,hold_slack_ns,0.011555
+summer_llr_1250,max_delays_ns,19.1
+summer_llr_1250,period_ns,0.8
+summer_llr_1250,power_mw,63.0307
+summer_llr_1250,setup_slack_ns,0.083484
+summer_llr_1250,synth_cells,32043
+summer_llr_1250,timed_endpoints,73342
+summer_llr_1250,wire_length_um,317735
 summer_llr_eco1,bench_ingress_permille,1000
 summer_llr_eco1,bench_ingress_stall_cycles,0
 summer_llr_eco1,bench_map_cycles,256
