@@ -178,9 +178,10 @@ final-picture: $(BUILD)/final.png
 # Insertion and skew through the OCCs at every corner in func and capture. With
 # CLOCK_CHECK_SPEF=build/signoff/.../parasitics it reads the sign-off extraction,
 # and CLOCK_CHECK_INSERTION_PS and CLOCK_CHECK_SKEW_PS override the 350 and 80 ps.
+# CLOCK_CHECK_MACROS names the SRAM views when they are not the narrow bank's.
 $(BUILD)/reports/clock_check.rpt: $(BUILD)/final.def scripts/clock_check.tcl $(SDC_FILES)
 	CLOCK_CHECK_LAYOUT=$(abspath $<) CLOCK_CHECK_REPORT=$(abspath $@).new CLOCK_CHECK_SPEF=$(CLOCK_CHECK_SPEF) \
-	  CLOCK_CHECK_SDC_DIR=$(abspath $(dir $(SDC))) \
+	  CLOCK_CHECK_SDC_DIR=$(abspath $(dir $(SDC))) CLOCK_CHECK_MACROS="$(CLOCK_CHECK_MACROS)" \
 	  CLOCK_CHECK_INSERTION_PS=$(CLOCK_CHECK_INSERTION_PS) CLOCK_CHECK_SKEW_PS=$(CLOCK_CHECK_SKEW_PS) \
 	  $(call timed,clock_check,$(call layout,scripts/clock_check.tcl))
 	mv $@.new $@

@@ -1,5 +1,5 @@
-Run wide-measure: release 1.5 through placement
-===============================================
+Run wide-measure: release 1.5 from synthesis to the final layout
+================================================================
 
 Release 1.5 holds the accumulator in four 256x256 banks. Its RTL (the locked
 sources with the 1.1 to 1.3 patches and the wide patch) went through synthesis
@@ -14,8 +14,14 @@ pair, 4.0 mW a bank for the IR estimate and the three hold-repair changes of
 wide-path-classes WIDE_PATH_STAGE=6_placed``, ``make wide-floorplan-check
 WIDE_LAYOUT=build/wide/6_placed.def`` and ``make wide-equiv
 R12_EQUIV_DESIGN=build/wide/6_placed.odb``, on commit 8ad4207 with the 1.5
-flow files added. Synthesis took 11 s and the six placement stages 28 s. No
-clock tree was built and nothing was routed.
+flow files added. Synthesis took 11 s and the six placement stages 28 s.
+
+The same placement was then taken through the tree, its repair, global and
+detailed routing, fill and the ECO stage by ``make wide-cts``, ``make
+wide-route`` and ``make wide-flow``, on commit b731d2a, with no setting changed
+on the way. The own checks of the final layout, by the check targets that
+``wide/wide.mk`` gains with this record, and two sign-off runs followed
+(sections Own checks on the final layout and Sign-off runs).
 
 The 1.2 figures below come from 1.2's own placed stage in the working build
 (build/r12/6_placed, made by ``make r12-flow``), read by the same scripts, and
@@ -189,13 +195,263 @@ bank)
 The floorplan check was also run on this DEF with its 1.0 bank count, and it
 failed with "found banks [0, 1, 2, 3] ... expected banks 0 to 7".
 
+Clock tree
+----------
+
+The tree stage ran as in 1.2: the SRAM clock pins off the tree while it is
+built, each bank's BUFx24 moved to its lane gate's output, the table memory
+hung beside its nearest register leaf, and then the scan reorder and the
+repair in every mode at both corners (``make wide-cts``). The tree builder's
+own figures at SS, on wires estimated from placement:
+
+==================================  ==================  ==================
+Figure                              1.2                 1.5
+==================================  ==================  ==================
+core_clk sinks, tree buffers        8,190, 492          8,110, 464
+core_clk latency at the registers   273.8 to 287.3 ps   275.8 to 293.3 ps
+ch_clk latency at the registers     245.1 to 249.8 ps   240.6 to 249.0 ps
+core_clk wire                       14,243 um           13,147 um
+==================================  ==================  ==================
+
+With the bank clocks the report of the stage reads 237.9 to 315.3 ps for
+core_clk (1.2: 237.4 to 323.5 ps), earliest at bank 2's clock pin. The four
+wide banks' buffers sit beside their lane gates at the channels' south ends, as
+the plan has them.
+
+Timing by stage
+---------------
+
+Setup at SS in every mode, hold at both corners, as each stage reports it:
+
+==========================================  ===================  ===================
+Stage                                       1.2 (build/r12)      1.5
+==========================================  ===================  ===================
+Tree, before its repair (estimated wires)   +64.1 / -59.0 ps     +26.7 / -50.4 ps
+After the tree's repair (estimated wires)   +30.9 / +10.1 ps     +24.1 / +10.0 ps
+Global route, before its repair             +17.5 / -16.6 ps     +29.8 / -3.9 ps
+Global route, after its repair              +94.4 / +10.3 ps     +75.7 / +8.5 ps
+Routed, extracted (ECO stage, before)       +95.5 / +8.5 ps      +82.4 / -2.5 ps
+Final, after the ECO stage                  +95.5 / +12.7 ps     +82.4 / +12.3 ps
+==========================================  ===================  ===================
+
+The classes after the tree's repair, from ``PATH_COUNT=2000 make
+wide-path-classes WIDE_PATH_STAGE=8_post_cts`` (2,000 worst endpoints a group,
+so that every class shows; ``runs/wide-paths-post-cts.rst``), func at SS:
+
+======================================  ========  =============================
+Class                                   1.5 (ps)  Worst path
+======================================  ========  =============================
+Mapper halves, LLR select, LLR port     +24.2     llr_ready into the south
+                                                  half's skid data, 9 cells
+Table SRAM paths                        +162.7    mapper state into the table
+                                                  memory
+Bank SRAM paths                         +168.7    lane 3's write_valid_q into
+                                                  its bank
+Ingress FIFO, aligner and in\_ ports    +184.5    read count into a rank
+                                                  count, 17 cells
+Slot tracker and mapper control         +184.5    busy into a queue write
+Scheduler and lanes (the crossbar)      +191.7    reset into lane 3's gate
+Bounded crossings                       +251.4    scan_in into the OCC control
+======================================  ========  =============================
+
+The 400 worst core_clk endpoints are all llr_ready paths, 218 of them under
+50 ps. The input budget of 355 ps counts from the mean clock arrival once the
+tree stands, and the port's HB4 hold cell (flow/r12/port_hold.tcl, as in 1.2)
+adds 140 ps ahead of a fanout of six. The credit count of the mapper control,
+the worst path at placement (+58.9 ps), is no longer among the worst once the
+repair has resized 4,946 cells, and its class keeps 184.5 ps. Capture matches
+func, and shift has more than 490 ps.
+
+At global route we timed the stage's database again on its own global routes,
+with the stage's layers and adjustments (a query of our own, not committed; it
+gave the stage's overflow and slack to the digit). The order is that of the
+tree: llr_ready paths +29.9 ps (165 of the 400 worst under 50 ps), the
+accumulation loop's control (lane 3's write_valid_q into its bank) +117.3 ps,
+the table memory +155.4 ps, the tracker and the aligner +178 ps and the
+crossbar +193.1 ps. Every core_clk path that does not start at llr_ready had at
+least 63.2 ps. The repair on the global routes resized 422 cells (106 up, 260
+to a faster Vt) and added 4 buffers and 1 hold cell, which brought the
+llr_ready paths to +75.7 ps. The accumulation loop, which failed at 1.4's
+global route, keeps over 100 ps here at 888.9 ps.
+
+Global route and M6 over the banks
+----------------------------------
+
+The first global route ended with no overflow after three extra passes (1.2:
+10 tracks over on 10 gcell edges after six), and its first routes overflowed
+on 4,620 gcell edges (1.2: 8,776):
+
+=====  =============  =============
+Layer  1.2 usage      1.5 usage
+=====  =============  =============
+M2     8.1%           8.1%
+M3     16.5%          14.6%
+M4     17.3%          18.3%
+M5     10.0%          8.0%
+M6     17.2%          13.3%
+M7     10.8%          8.8%
+All    13.3%          11.8%
+=====  =============  =============
+
+The tightest spot is at (181.3, 47.9) um, in the south channel beside bank 3's
+pins, at 101% of what detailed routing can fill. The router's reports give no
+figure by region, so for review row R28 we counted M6 over banks 1 and 2 from
+the guides of the same global route (the query above), and from the routed
+wires of 10_route.def, across a vertical cut through each bank's middle. The
+fields are those of the plan: the read data in the north 36.7 um, the write
+data from 39.7 to 76.5 um below the top edge.
+
+=============================  ==========  ================  ================
+Field                          M6 tracks   Nets, global      Nets, routed
+                                           route
+=============================  ==========  ================  ================
+Bank 1, read field             573         93 (16%)          88 (15%)
+Bank 1, write field            575         12 (2%)           13 (2%)
+Bank 2, read field             573         0                 0
+Bank 2, write field            575         20 (3%)           19 (3%)
+=============================  ==========  ================  ================
+
+No gcell over either bank holds more than 6 M6 nets against its 9 tracks. The
+west half does not take its gather over bank 2: synthesis put the 256 gather
+registers of the west half in the west channel and just south of it (x 46
+to 64 um, y 131 to 177 um), beside the write fields, and the words leave the
+channel at its south end. Over bank 1 the nets are mostly synthesis's unnamed
+nets and a few clock nets, which we did not trace further. So M6 over the
+banks is far from full, and the plan's estimate of 52% over bank 2's read
+field did not come to pass.
+
+Routing, fill and the ECO stage
+-------------------------------
+
+The detailed route ended with 0 violations, the finish stage with 0 antenna
+violations and 0 router markers after fill, and the ECO stage with 0 router
+markers. The ECO stage found 3 endpoints under 0 ps of hold on extracted wires
+and put in 243 hold cells to reach its 10 ps margin. Stage times on this
+machine, beside a sign-off run of 1.4: tree 93 s, reorder 73 s, repair 140 s,
+route 122 s, finish 66 s, ECO 111 s and GDS 129 s, with a peak of 7.8 GB in
+the repair.
+
+Hold cells
+----------
+
+``make wide-hold-check`` counts 670 hold cells against the limit of 1,000
+(1.2: 988, 1.4: 845). By stage, the tree's repair put in 421 (1.2: 465), the
+repair on global routes 1 (58), the ECO stage 243 (120) and the port-net
+chains 5 (345). The 191 port buffers of the in\_ and apb\_ inputs are HB4 delay
+cells, as in 1.4, and count as port buffers. Counted as hold cells they would
+make 861. Of the 670, 352 are logic into an SRAM and 26 registers into an
+SRAM, 119 are on shift hops and 63 on in_data.
+
+Area and cells
+--------------
+
+Breakdown of the final layout by scripts/breakdown.py (``make
+wide-hold-check``), against 1.2's of run r12-signoff:
+
+==============================  ==============  ==============
+Figure                          1.2 final       1.5 final
+==============================  ==============  ==============
+Logic (um2)                     2,065.2         2,072.1
+Registers (um2)                 3,546.1         3,524.4
+Repair buffers (um2)            195.6           195.1
+Clock cells (um2)               230.2           220.4
+Hold cells (um2)                76.8            49.2
+Spares (um2)                    46.9            46.9
+Cell area, taps left out (um2)  6,160.8         6,108.1
+Cells placed, taps left out     35,885          35,568
+SLVT share                      4.0%            2.6%
+Utilization, floorplan check                    51.6%
+==============================  ==============  ==============
+
+The spare list reads 28 clusters of 364 cells, as in 1.2.
+
+Own checks on the final layout
+------------------------------
+
+============================  ========================================================
+Check                         Result
+============================  ========================================================
+Clock check                   PASS: core_clk 309.0 ps late-derated at SS (287.9 ps
+                              mean), skew 53.5 ps; ch_clk 252.2 ps, skew 9.1 ps;
+                              capture the same (``make wide-clock-check``)
+Hold cells                    PASS, 670 (limit 1,000) (``make wide-hold-check``)
+Equivalence with the 1.5 RTL  PASS, final.odb, 35,573 cells, 9,700 flops, 30 s (``make
+                              wide-equiv``)
+Scan shift simulation         PASS, 16 chains, 9,627 flops, longest 671, 3,173 bits
+                              checked (``make wide-scan-sim``)
+OCC simulation                PASS, 6 captures, narrowest phases 444.4 ps (core) and
+                              625.0 ps (ch) (``make wide-occ-sim``)
+Four-state check              PASS, 0 unknown of 7,380 samples (``make wide-xcheck``)
+Vt share                      PASS, SLVT 918 of 35,568 cells, 2.6% (``make
+                              wide-vt-check``)
+Floorplan check               PASS, 51.6%, 531 ports, M2 to M7, 15 chains of 4 to 671
+                              flops (``make wide-floorplan-check``)
+Abstract and pin table        PASS lef-check; both equal the committed
+                              views/summer_llr.lef and doc/pin_order.rst byte for byte
+                              (``make wide-views-abstract``)
+IR estimate, 4.0 mW a bank    0.45% VDD, 0.77% VSS, fed over every M9 strap (``make
+                              wide-final-report``)
+GDS                           written, 90 MB, by ``make wide-flow``; no DRC run
+============================  ========================================================
+
+The clock check reads each SRAM's views by ``CLOCK_CHECK_MACROS``, which the
+1.5 targets set to the wide bank and the table memory. Left at its default,
+the narrow bank's views, it fails on this layout with CLOCK CHECK FAIL (6),
+since the DEF names a macro that no LEF read. The same script with the default
+gave a report byte for byte equal to 1.4's own on build/r14/final.def.
+
+The flow's power estimate on the final layout (``make wide-final-report``) is
+28.7 mW at SS with an input activity of 0.2, of which 8.8 mW is the macros'
+Liberty power. Sign-off measures power at TT on the workload, so this figure
+cannot be held against the goal of 57.8 mW.
+
+Sign-off runs
+-------------
+
+Two sign-off runs were made with the derivative's configuration
+(``signoff/summer_llr_wide.toml``), and no whole run. The early run on the
+placed DEF, ``signoff run signoff/summer_llr_wide.toml --early
+build/wide/early.def --out build/signoff/wide-early -j 4``, gave SIGNOFF
+PARTIAL with lock, placement (taps), constrained, sdc and exceptions passing,
+in 502 s. The timing run on the final layout, ``signoff run
+signoff/summer_llr_wide.toml --only timing -j 4 --out
+build/signoff/wide-timing``, gave SIGNOFF PARTIAL with all 8 of its checks
+passing (parasitics, electrical, slack, corners, clocks, constrained,
+exceptions, sdc) in 2,071 s, beside a sign-off run of 1.4:
+
+===============================  ===============  ==================
+Figure                           1.2              1.5
+                                 (r12-signoff)    (wide-timing)
+===============================  ===============  ==================
+Setup, SS, func and capture      +102.9 ps        +88.9 ps
+Setup, SS, shift                                  +526.0 ps
+Hold, FF, every mode             +12.3 ps         +12.0 ps
+Hold, SS                                          +29.6 ps
+Clock slew at typical                             31.2 ps
+Port skew                                         21.9 ps
+===============================  ===============  ==================
+
+The worst setup path is llr_ready into the south half's output read pointer,
+as after the tree. The worst hold path, +12.0 ps at FF in every mode, is the
+register block's address_q[8] into address_q[7]. Both goals of 1.5 on slack are met, +50 ps of
+setup and +10 ps of hold. The flow's own figures on its extraction were
++82.4 ps and +12.3 ps. The slack check notes that every path through the SRAMs
+rests on their typical-only views.
+
+The clock check on sign-off's extraction (the same script with
+``CLOCK_CHECK_SPEF=build/signoff/wide-timing/parasitics``) passes too: core_clk
+301.7 ps late-derated at SS (281.0 ps mean) with 51.2 ps of skew, and ch_clk
+248.6 ps with 8.3 ps.
+
 Not run
 -------
 
-The clock tree, its repair, routing, the ECO stage, GDS and sign-off were not
-run, so the figures above stop at placement. The clock check and the
-hand-off views are not set up for 1.5. ``scripts/clock_check.tcl`` and
-``flow/views.tcl`` read the narrow bank's views, and both are inputs of the
-earlier releases. ``make wide-flow`` therefore stops at GDS and the final
-picture. The sign-off configuration of 1.5 is not written yet. Figures through
-the SRAMs rest on typical-only abstract views and are estimates.
+No whole sign-off run was made, so the function checks on the wide RTL,
+power, IR on the bump array, DRC, LVS, [frozen] against 1.3, the rebuilt views
+and the goals of power and cell area are not judged by sign-off yet. Power at
+TT on the workload is therefore not measured, and the goal of 57.8 mW stands
+open. The hand-off timing models are not built, since ``flow/views.tcl`` loads
+the narrow bank's view at TT and FF and is read by the earlier releases' views.
+Only the abstract, which is timed at SS, was built. CI was not run with the
+1.5 steps. Figures through the SRAMs rest on typical-only abstract views and
+are estimates.

@@ -11,10 +11,10 @@ cd "$(dirname "$0")/.."
 # but for one line, and benches that the later patches only extend, so their
 # sign-off function checks are left to make signoff too; CI runs their benches
 # in the simulator. The flows take 2 while the benches and the own simulations
-# take 2. Then the early sign-off runs of 1.0 and of the 1.25 GHz grade take 2
-# each and the other checks of the placed designs 1 each. The 1.4 flow stops after
-# placement here; its tree, routing, sign-off run and own checks are left to make
-# signoff.
+# take 2. Then the early sign-off runs of 1.0, of the 1.25 GHz grade and of the
+# wide-bank derivative take 2 each and the other checks of the placed designs 1
+# each. The 1.4 and 1.5 flows stop after placement here; their trees, routing,
+# sign-off runs and own checks are left to make signoff and make wide-flow.
 signoff_jobs=8
 patched_signoff_jobs=5
 bench_jobs=2
@@ -95,6 +95,7 @@ function_pid=$!
 step flow make ci-flow place
 step r12-flow make r12-place
 step r14-flow make r14-place r14-ci-flow
+step wide-flow make wide-place wide-ci-flow
 lost=()
 wait "$function_pid" || lost+=("function-group, ended early")
 
@@ -107,6 +108,10 @@ early_pid=$!
 step r14-signoff-early signoff_step signoff/summer_llr_1250.toml build/signoff/ci-r14-early --early build/r14/early.def \
     -j "$early_jobs" &
 r14_early_pid=$!
+# and that of the wide-bank derivative on its own placement
+step wide-signoff-early signoff_step signoff/summer_llr_wide.toml build/signoff/ci-wide-early --early build/wide/early.def \
+    -j "$early_jobs" &
+wide_early_pid=$!
 step floorplan-check make floorplan-check
 step vt-check make vt-check
 step equiv make equiv
@@ -116,7 +121,9 @@ step r12-equiv make r12-equiv R12_EQUIV_DESIGN=build/r12/6_placed.odb
 step r12-floorplan-check make r12-floorplan-check R12_LAYOUT=build/r12/6_placed.def
 step r14-equiv make r14-equiv R12_EQUIV_DESIGN=build/r14/6_placed.odb
 step r14-floorplan-check make r14-floorplan-check R12_LAYOUT=build/r14/6_placed.def
-wait "$early_pid" "$r14_early_pid" "$signoff_pid" "$r13_signoff_pid"
+step wide-equiv make wide-equiv R12_EQUIV_DESIGN=build/wide/6_placed.odb
+step wide-floorplan-check make wide-floorplan-check WIDE_LAYOUT=build/wide/6_placed.def
+wait "$early_pid" "$r14_early_pid" "$wide_early_pid" "$signoff_pid" "$r13_signoff_pid"
 
 passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)
 failures=($(grep -l '^FAIL' "$log_dir"/*.result | xargs -r -n 1 basename | sed 's/\.result$//'))

@@ -13,6 +13,9 @@ proc env_or {name default} {
   return $default
 }
 
+# SRAM views; a release with other macros names its own (wide/wide.mk)
+set macros [env_or CLOCK_CHECK_MACROS {fakeram_256x128 fakeram_256x64}]
+
 proc sdc_dir {} {
   return [env_or CLOCK_CHECK_SDC_DIR $::root_dir/sdc]
 }
@@ -35,7 +38,7 @@ proc sdc_slew_limit {mode} {
 
 # one mode at one corner, in a session of its own
 proc measure_session {mode corner} {
-  global platform_dir lib_dir root_dir roots
+  global platform_dir lib_dir root_dir roots macros
 
   foreach vt {LVT RVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -43,8 +46,7 @@ proc measure_session {mode corner} {
       foreach lib [lsearch -all -inline -not $files *_250407.*] { read_liberty $lib }
     }
   }
-  read_liberty $lib_dir/fakeram_256x128.lib
-  read_liberty $lib_dir/fakeram_256x64.lib
+  foreach macro $macros { read_liberty $lib_dir/$macro.lib }
 
   set layout $::env(CLOCK_CHECK_LAYOUT)
   if {[file extension $layout] eq ".odb"} {
@@ -52,8 +54,7 @@ proc measure_session {mode corner} {
   } else {
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} { read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-    read_lef $platform_dir/lef/fakeram_256x128.lef
-    read_lef $platform_dir/lef/fakeram_256x64.lef
+    foreach macro $macros { read_lef $platform_dir/lef/$macro.lef }
     read_def $layout
   }
 

@@ -113,10 +113,35 @@ wide-stage-%: r12-sources
 	@test "$(abspath $(R12_BUILD))" = "$(abspath $(WIDE_BUILD))" || { echo "wide-stage-$* runs only under make wide-$*"; exit 1; }
 	@$(R12_MAKE) $*
 
-# Every stage to GDS and the picture. The clock check of flow-final is left out,
-# since scripts/clock_check.tcl reads the narrow bank's views.
+# Every stage to GDS, the picture and the clock check, which reads the wide bank's
+# views by CLOCK_CHECK_MACROS
 wide-flow:
-	@$(MAKE) --no-print-directory r12-final wide-stage-gds wide-stage-final-picture $(WIDE_AS_R12)
+	@$(MAKE) --no-print-directory r12-final wide-stage-gds wide-stage-final-picture wide-stage-clock-check \
+	  $(WIDE_AS_R12) $(WIDE_CHECK_VARS)
+
+# Own checks of the final layout by the 1.2 rules, with the wide bank's views:
+# clock check, scan shift, OCC, Vt share, hold cells and the abstract
+WIDE_CHECKS_FROM_R12 = clock-check scan-sim occ-sim vt-check hold-check views-abstract
+WIDE_CHECK_VARS = CLOCK_CHECK_MACROS="$(WIDE_MACROS)" \
+  SCAN_MACRO_MODELS="$(WIDE_SRC)/tb/models/fakeram7_256x256.v $(WIDE_SRC)/tb/models/fakeram_256x64.v"
+.PHONY: $(addprefix wide-,$(WIDE_CHECKS_FROM_R12))
+$(addprefix wide-,$(WIDE_CHECKS_FROM_R12)): wide-%:
+	@$(MAKE) --no-print-directory r12-$* $(WIDE_AS_R12) $(WIDE_CHECK_VARS)
+
+# four-state check on the wide RTL and our model of the wide macro
+.PHONY: wide-xcheck
+wide-xcheck: $(WIDE_SRC)/applied
+	@$(MAKE) --no-print-directory xcheck CHECKS_BUILD=$(WIDE_BUILD)/checks \
+	  XCHECK_SOURCES="tests/xcheck/xcheck_tb.sv $(WIDE_RTL) $(WIDE_SRC)/tb/models/fakeram7_256x256.v $(WIDE_SRC)/tb/models/fakeram_256x64.v"
+
+# Timing, cell mix, power and IR estimate of the final layout by the placement
+# report's rules, in build/wide/final_report/reports
+.PHONY: wide-final-report
+wide-final-report: $(WIDE_BUILD)/final.def flow/wide/final_report.tcl flow/report.tcl
+	FLOW_BUILD=$(abspath $(WIDE_BUILD)) FLOW_SDC=$(abspath $(WIDE_SDC_DIR)/func.sdc) FLOW_NETLIST=$(abspath $(WIDE_BUILD)/synth.v) \
+	  FLOW_VARIANT=$(abspath $(WIDE_VARIANT)) $(call layout,flow/wide/final_report.tcl) > $(WIDE_BUILD)/logs/final_report.log 2>&1 \
+	  || { tail -20 $(WIDE_BUILD)/logs/final_report.log; exit 1; }
+	@grep -E "^(cells|slvt|utilization|ir|worst|Total)" $(WIDE_BUILD)/final_report/reports/final.rpt
 
 # Floorplan, pin and scan targets on the placed or final layout, with four banks
 # (WIDE_LAYOUT=build/wide/6_placed.def after placement)
