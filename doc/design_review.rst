@@ -409,7 +409,8 @@ sign-off checks by their group in the sign-off command.
        other cycle.
      - workload and mapping runs of the 1.5 bench (ingress_stall_cycles 0,
        ingress_permille 1,000, map_cycles 256)
-     - Not run yet
+     - Passed: make wide-bench, 32 runs in both simulators, with those
+       figures (run wide-bench, runs/wide-bench.rst)
    * - R27
      - M
      - Two or three dies streaming slots in column step (A35, B35, A36, B36)
@@ -433,7 +434,11 @@ sign-off checks by their group in the sign-off command.
        vertical tracks (49%), or over bank 1 on M6.
      - The congestion report of the first global route of 1.5, with M6 use
        over banks 1 and 2
-     - Not run yet
+     - Passed: no overflow at global route, and from the route guides 93
+       nets on M6 over bank 1's read field (16% of its tracks), 12 over its
+       write field, none over bank 2's read field and 20 over its write
+       field, since the west gather registers stand in the channel (run
+       wide-measure, runs/wide-measure.rst)
    * - R29
      - S
      - No traffic at the ports can take a count past 15, so the saturation
@@ -466,7 +471,7 @@ sign-off checks by their group in the sign-off command.
      - The plan states that the floorplan check counts the LEF outlines, as
        for 1.0.
      - The floorplan check on the first 1.5 floorplan
-     - Not run yet
+     - Passed: 50.9% at LEF outlines (1.2: 51.1%), run wide-measure
 
 A row counts as covered once its runs have passed, and the run records hold
 the figures. Later changes of the architecture get the same review before they

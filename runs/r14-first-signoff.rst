@@ -61,3 +61,7 @@ item for the signoff/pending row of that run, under which nothing failed; the
 row was removed (runs/r14-bench.rst). The run's verdict will therefore be a
 fail on that item alone, if nothing else fails, and a run with the row removed
 is the next step.
+
+The session ended before the run gave its verdict, and the run's folder was
+lost with the machine. Its successor, with the row removed and the 1.4 bench
+patched, is run r14-record (runs/r14-record.rst).
