@@ -25,7 +25,7 @@ and signal wires are hidden. The pictures of 1.2 and 1.0 are
 
 ## Status
 
-Four releases stand side by side, each built from committed files by `make`.
+Six releases stand side by side, each built from committed files by `make`.
 
 - **Release 1.0** is commit 770a3a1, signed off by `signoff run --release`
   with nothing open (`runs/release-1.0.rst`) and by a clean-checkout `make
@@ -81,19 +81,33 @@ Four releases stand side by side, each built from committed files by `make`.
   only the hold-cell count, 1,086 against 1,000 (run r14-measure,
   `runs/r14-measure.rst`); three changes to the hold repair brought that to
   845 (`runs/r14-trials.rst`). No RTL or floorplan change was needed. The
-  1.3 bench, run unchanged at 800 ps, fails its own clear-against-drop
-  sweep check in two runs at its default seed, with no model mismatch (`make
-  r14-bench-13`, a listed weakness of the 1.3 bench). The 1.4 bench mends its
-  stimulus: each sweep step starts at the next of the five ch_clk phases that
-  pclk offers (`eco/bench14.patch`). With it `make r14-bench` passes 32 of 32
-  runs, the sweeps pass at seeds 1 to 7 in both simulators at 800 ps and at
-  888.9 ps on the 1.3 RTL, and the tag race still fails on the 1.2 RTL
-  (`runs/r14-bench.rst`). Its first sign-off run was
-  under way when these records were written: every check that had ended had
-  passed, slack among them, but for the bench check's item for the pending
-  row that it showed to be needless (now removed), with setup +83.5 ps at SS (llr_ready into the
-  mapper's skid registers) and hold +11.6 ps at FF (run r14-first-signoff,
-  `runs/r14-first-signoff.rst`). **Release 1.4 is not signed off.**
+  1.4 bench is the 1.3 bench with two changes of stimulus, each found at 800
+  ps. Each step of the clear-against-drop sweep starts at the next of the five
+  ch_clk phases that pclk offers (`eco/bench14.patch`, `runs/r14-bench.rst`),
+  and the scan run lowers scan_en before its capture raises test_mode
+  (`eco/bench14_capture.patch`, `runs/r14-record.rst`). With them `make
+  r14-bench` passes 32 of 32 runs, the sweeps pass at seeds 1 to 7 in both
+  simulators at 800 ps and at 888.9 ps on the 1.3 RTL, and the tag race still
+  fails on the 1.2 RTL. Run r14-record, sign-off with `--record`, passed 29
+  checks and failed gatesim's scan run on the final netlist, which the second
+  bench change mends. RELEASE14
+
+- **Release 1.5** is the wide-bank derivative for a controller whose memory
+  library offers the accumulator as 256x256 SRAMs: exactly the 1.3 function,
+  the 1.125 GHz part's clocks, modes, port budgets, ports, pins and outline,
+  with four 256x256 banks and the table memory, five SRAMs in place of nine
+  (`doc/plan.rst`, section Release 1.5; review rows R26 to R31). Its RTL and
+  bench are patches on the 1.3 copy (`eco/rtl15.patch`, `eco/bench15.patch`,
+  `wide/wide.mk`), with our own model of the wide macro. `make wide-bench`
+  passes 32 of 32 runs with the figures of 1.3, and a bank lane test
+  (`tests/lane`) covers the saturation at 15 that no port traffic reaches
+  (`runs/wide-bench.rst`). Laid out by the 1.2 variant with its own settings
+  and macro placement (`flow/wide/`, `wide/sdc/`,
+  `signoff/summer_llr_wide.toml`), it met every measured target at the first
+  pass: 670 hold cells, and setup +88.9 ps and hold +12.0 ps in sign-off's
+  timing group (run wide-measure, `runs/wide-measure.rst`). **Release 1.5 is
+  not signed off**: its whole sign-off run, power, views and place in `make
+  signoff` are still to come.
 
 A clean-checkout `make signoff` of all four released configurations, from a
 fresh clone of commit 63144e6 (the design inputs of 1.3 with the lock copied
@@ -129,9 +143,21 @@ metal-only ECO with its per-layer GDS comparison.
 
 Open, each with its reason in the integration notes or a run record:
 
-- Release 1.4: its sign-off run, the release run, its hand-off views and
-  integration notes, and a clean-checkout `make signoff` of all five
-  releases, which must end within five hours.
+- A clean-checkout `make signoff` of all five releases within five hours
+  has not been run. One 1.4 sign-off run at `-j 8` peaked at 30.9 GB of the
+  machine's 47 (run r14-record, `scripts/mem_peak.py`), so two sign-off runs
+  at once do not fit with 5 GB to spare, and the runs go one after another.
+  OPENSCHEDULE
+- Release 1.5: its whole sign-off run (power against 57.8 mW, IR on the
+  bumps, DRC, LVS, [frozen], mutants and coverage on the derivative), its
+  timing models (`flow/views.tcl` reads the narrow bank's views), its
+  breakdown against 1.2, and its place in `make signoff`. The derivative's
+  bench keeps the weaknesses of 1.3, and the directed run of two or three
+  dies in column step (design review R27) is not written.
+- The 1.0 to 1.3 benches keep the scan run's fault that the 1.4 bench mends:
+  their capture can raise test_mode with scan_en left high by the
+  mission-mode wiggle, which their random draws happen to avoid at 888.9 ps
+  (`runs/r14-record.rst`).
 - The 1.3 bench at 800 ps: its errors and drop_clear runs miss their own
   sweep check at seed 1 (`make r14-bench-13`, kept runnable as the record of
   that weakness; the 1.4 bench mends it). Over seven seeds the 1.3 bench
