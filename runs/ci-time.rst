@@ -98,3 +98,19 @@ function checks were the long pole (1,285 s), then the 1.0 ones (1,182 s) and
 the two early sign-off runs (754 and 630 s); the 1.4 flow through placement
 took 32 s on two threads and its equivalence proof 30 s. The run shared the
 machine with the 1.4 sign-off run, so the figure is an upper bound.
+
+Release 1.5
+-----------
+
+CI now also runs the wide-bank derivative's flow through placement (``make
+wide-place wide-ci-flow``), its early sign-off run, and the equivalence proof
+and floorplan check of its placed design. A fresh clone of commit b6229a0
+passed ``.ci/run`` with an empty HOME: ``ci: 34 passed, 0 failed`` in
+2,173 s, far over the 20-minute aim. It shared the machine from start to end
+with the 1.4 release run at ten jobs, which slowed every step: the 1.3 and
+1.0 sign-off function checks took 2,173 and 2,039 s (1,285 and 1,182 s
+beside a run at eight jobs before), and the three early sign-off runs 1,259
+to 1,479 s each (630 to 754 s before). The derivative's own steps took 107 s
+(flow), 53 s (equivalence) and 5 s (floorplan check). A run alone on the
+machine has not been timed since these steps were added, so whether CI stays
+near 20 minutes is open.

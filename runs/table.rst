@@ -298,3 +298,23 @@ The record of each run is the file of its name in this folder.
      - 0 router markers
      - 36,192
      - 6,171 cells, 11,938 macros
+   * - r14-record
+     - 74422b0
+     - sign-off run of the 1.4 layout with --record: 29 passed, gatesim failed on the scan run's capture (a bench stimulus fault, patched); 63.0 mW, peak 30.9 GB at -j 8
+     - +83.5
+     - 0
+     - +11.6
+     - no overflow
+     - 0 router markers, DRC passed
+     - 36,192
+     - 6,171 cells, 11,938 macros
+   * - wide-measure
+     - b731d2a
+     - release 1.5 (four 256x256 banks) through the 1.2 flow with the derivative's settings, unchanged, to the final layout: every own check passes, 670 hold cells; sign-off's timing group passed (signoff run --only timing)
+     - +88.9 (sign-off timing), +82.4 (flow)
+     - 0
+     - +12.0 (sign-off timing), +12.3 (flow)
+     - no overflow
+     - 0 router markers; DRC not run
+     - 35,568
+     - 6,108 cells, 11,874 macros
