@@ -65,8 +65,10 @@ if {$part eq "model_check"} {
   exit
 }
 
-# libraries of the corner
-set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
+# libraries of the corner; a variant with other SRAMs sets macro_libs itself
+if {![info exists macro_libs]} {
+  set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
+}
 switch $corner {
   SS { set libs $slow_libs }
   FF { set libs [concat $fast_libs $macro_libs] }

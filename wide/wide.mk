@@ -120,8 +120,8 @@ wide-flow:
 	  $(WIDE_AS_R12) $(WIDE_CHECK_VARS)
 
 # Own checks of the final layout by the 1.2 rules, with the wide bank's views:
-# clock check, scan shift, OCC, Vt share, hold cells and the abstract
-WIDE_CHECKS_FROM_R12 = clock-check scan-sim occ-sim vt-check hold-check views-abstract
+# clock check, scan shift, OCC, Vt share, hold cells, the abstract and the views
+WIDE_CHECKS_FROM_R12 = clock-check scan-sim occ-sim vt-check hold-check views-abstract views
 WIDE_CHECK_VARS = CLOCK_CHECK_MACROS="$(WIDE_MACROS)" \
   SCAN_MACRO_MODELS="$(WIDE_SRC)/tb/models/fakeram7_256x256.v $(WIDE_SRC)/tb/models/fakeram_256x64.v"
 .PHONY: $(addprefix wide-,$(WIDE_CHECKS_FROM_R12))
