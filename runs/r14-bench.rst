@@ -78,7 +78,7 @@ step fails the run as it should (``make r14-sweep-phase-cases``). The 1.4
 bench is the 1.3 bench with this patch. It is the bench
 of ``make r14-bench``, of signoff/summer_llr_1250.toml and of the release run.
 
-Results on the patched copy (the commit that adds eco/bench14.patch) (build/r14/sweep_seeds and
+Results on the patched copy (commit 4ca40cd, and again with eco/bench14_capture.patch from commit 1acd132 on, with the same outcome) (build/r14/sweep_seeds and
 sweep_seeds_13, make targets as named):
 
 .. list-table::
