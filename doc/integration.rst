@@ -836,6 +836,10 @@ What differs from the 1.125 GHz views:
   ingress still takes a beat per ch_clk cycle, so the banks are accessed as
   often per second as at 1.125 GHz, while the power of the clock network and
   of the registers on ungated clocks rises with the clock.
+  Sign-off measured 63.0 mW on the workload at TT (run r14-record). The
+  block's static drop is then 1.41% on VDD and 1.56% on VSS, over the 1.5%
+  that the block keeps for itself, so a top level that takes the 1.25 GHz
+  grade has 1.44% of the 3% limit left on VSS, not 1.5%.
 - **Bench.** The 1.4 bench is the 1.3 bench with two changes of stimulus:
   each step of the clear-against-drop sweep starts at the next of the five
   ch_clk phases that pclk offers, and the scan run lowers scan_en before its

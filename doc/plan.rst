@@ -1340,7 +1340,12 @@ change, so none was made and the review table gains no row for 1.4. The one
 target missed was the hold-cell count: 1,086 against 1,000. On the layout
 with the changes below, sign-off's slack check passed with setup +83.5 ps at
 SS (llr_ready into the mapper's skid registers, inside the 421 ps that the
-llr\_ budget leaves) and hold +11.6 ps at FF (run r14-first-signoff).
+llr\_ budget leaves) and hold +11.6 ps at FF (run r14-record). The same
+run put power at 63.0 mW on the workload at TT, under the grade's 64.2 mW,
+and cell area at 6,171 um2 (runs/breakdown-1.4.rst). Against 1.2, the clock
+network takes 0.93 mW more and the registers 0.55 mW more, both with the
+clock, and the SRAMs 3.71 mW more: 1.90 mW from their full-rate figures
+scaled to 1.25 GHz and 1.64 mW of internal power at the faster clock.
 
 Hold cells
 ~~~~~~~~~~

@@ -148,6 +148,13 @@ Open, each with its reason in the integration notes or a run record:
   machine's 47 (run r14-record, `scripts/mem_peak.py`), so two sign-off runs
   at once do not fit with 5 GB to spare, and the runs go one after another.
   OPENSCHEDULE
+- Release 1.4 misses the block's own IR share: sign-off put the static drop
+  at 1.41% on VDD and 1.56% on VSS at 63.0 mW (run r14-record), under the
+  3% limit but over the 1.5% that the block keeps for itself, so `make
+  r14-ir-check`, and with it `make signoff`, fails. The worst point is the
+  clock gate of lane 6 in the west leg. The grid is 1.2's, and the grade's
+  power is 9% higher. A denser grid over the west leg, or a share agreed
+  with the top level, is not done.
 - Release 1.5: its whole sign-off run (power against 57.8 mW, IR on the
   bumps, DRC, LVS, [frozen], mutants and coverage on the derivative), its
   timing models (`flow/views.tcl` reads the narrow bank's views), its
@@ -201,32 +208,33 @@ Release 1.0 figures come from run fourth-signoff (commit 770a3a1), release
 r12-signoff (the clean-checkout `make signoff` of commit 7e90797), and release
 1.3 figures from run r13-first-signoff (the 1.3 layout of commit 75c6f2c,
 which later commits rebuild byte for byte; the release run of faf19fb gave
-the same), unless the row names another run. The 1.4 column holds the flow's
-own figures of run r14-try3 (`runs/r14-trials.rst`), whose layout `make
-r14-flow` rebuilt byte for byte at commit 5a4aa35, and the own checks run on
-it, except where a row names run r14-first-signoff, the sign-off run of that
-layout, which had not ended when these records were written.
+the same), unless the row names another run. The 1.4 column takes its figures from run r14-record, the sign-off run of
+the 1.4 layout (commit 74422b0 with the 1.4 bench), whose figures the release
+run compared with the committed rows, and its own checks from runs
+r14-try3 and r14-bench, unless the row names another run. The 1.5 column
+holds the flow's figures and sign-off's timing group of run wide-measure,
+since no whole sign-off run of 1.5 has been made.
 The 1.0 and 1.1 figures of run r12-signoff equal those.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 (run r14-first-signoff where it says so, else the flow's figures of run r14-try3) |
-|---|---|---|---|---|---|---|
-| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk (800 ps in 1.4); 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 | +102.9 ps, TNS 0; the new tag path +278 ps | +83.5 ps at 800 ps (r14-first-signoff, slack check passed), TNS 0 |
-| Hold, all modes, SS and FF | 0 ps; 1.2 and 1.4 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) | +11.6 ps (FF, r14-first-signoff) |
-| Power, TT, workload | 1.2 goal 60.6 mW, 1.4 goal 64.2 mW | 63.8 mW | 63.8 mW | 57.8 mW | 57.8 mW | not measured yet (1.4 goal 64.2 mW) |
-| Cell area (taps left out) | 1.2 and 1.4 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares | 6,160.8 um2 (two spares in use) | 6,171 um2 by the floorplan check (1.4 goal 6,823.4 um2) |
-| Cells added, removed, moved, resized; nets rerouted | 1.3 goals 0 and exactly 7 | | 95, 62, 0, 0; 210 | (new layout) | 0, 0, 0, 0; 7 | (new layout) |
-| Masks changed | 1.3: metal and via only | | full set | full set | 12: M2 to M7, V1 to V6 | full set |
-| Hold cells | 1.2 and 1.4 limit 1,000 | 2,418 | 2,418 | 988 | 988 | 845 (limit 1,000); 191 port buffers are HB4 delay cells |
-| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 35,885 placed) | 2 in use, 334 gates and flops free | 28 clusters, 364 cells (1.0% of 36,192) |
-| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 310.0 ps late-derated at SS (288.0 ps mean) | the 1.2 trees, unchanged | 330.1 ps late-derated at SS on the flow's wires |
-| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS | the same as 1.2 | 61.2 ps, 5.5 ps at SS on the flow's wires |
-| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.34% VDD, 1.38% VSS at 57.8 mW | not measured yet |
-| SLVT share | 25% of cells | 1.2% | 1.1% | 4.0% (1,442 of 35,885) | 4.0% | 3.4% (1,215 of 36,192) |
-| Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) | unchanged | unchanged ([frozen] against 1.3 and [[rebuilt]] passed in r14-first-signoff) |
-| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with | 32,052 synthesized, 36,192 placed without taps |
-| Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0 router markers; DRC not run yet |
-| Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same | the same | 0; 1,000; 1,000; 256 (make r14-bench, 800 ps) |
-| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) | 1,100 s, 24 steps (fresh clone of faf19fb, beside the 1.3 release run) | 1,285 s, 30 steps, with the 1.4 flow through placement and its early sign-off run (fresh clone of a508f2c, beside the 1.4 sign-off run) |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 (run r14-record unless named) | 1.5 (run wide-measure) |
+|---|---|---|---|---|---|---|---|
+| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk (800 ps in 1.4); 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 | +102.9 ps, TNS 0; the new tag path +278 ps | +83.5 ps at 800 ps (llr_ready into the south half's skid registers), TNS 0 | +88.9 ps (sign-off's timing group), TNS 0 |
+| Hold, all modes, SS and FF | 0 ps; 1.2 and 1.4 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) | +11.6 ps (FF) | +12.0 ps (FF, sign-off's timing group) |
+| Power, TT, workload | 1.2 goal 60.6 mW, 1.4 goal 64.2 mW | 63.8 mW | 63.8 mW | 57.8 mW | 57.8 mW | 63.0 mW (1.4 goal 64.2 mW) | not measured yet (goal 57.8 mW) |
+| Cell area (taps left out) | 1.2 and 1.4 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares | 6,160.8 um2 (two spares in use) | 6,171 um2 (1.4 goal 6,823.4 um2) | 6,108 um2 by the flow (goal 6,823.4 um2) |
+| Cells added, removed, moved, resized; nets rerouted | 1.3 goals 0 and exactly 7 | | 95, 62, 0, 0; 210 | (new layout) | 0, 0, 0, 0; 7 | (new layout) | (new layout) |
+| Masks changed | 1.3: metal and via only | | full set | full set | 12: M2 to M7, V1 to V6 | full set | full set |
+| Hold cells | 1.2 and 1.4 limit 1,000 | 2,418 | 2,418 | 988 | 988 | 845 (limit 1,000; 1,036 with the 191 HB4 port buffers) | 670 (861 with the 191 HB4 port buffers) |
+| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 35,885 placed) | 2 in use, 334 gates and flops free | 28 clusters, 364 cells (1.0% of 36,192) | 28 clusters, 364 cells |
+| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 310.0 ps late-derated at SS (288.0 ps mean) | the 1.2 trees, unchanged | 330.1 ps late-derated at SS on the flow's wires | 309.0 ps late-derated at SS; 301.7 ps on sign-off's timing-group extraction |
+| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS | the same as 1.2 | 61.2 ps, 5.5 ps at SS on the flow's wires | 53.5 ps, 9.1 ps at SS |
+| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.41% VDD, 1.56% VSS at 63.0 mW: VSS is over the block's 1.5%, so `make r14-ir-check` fails (sign-off's 3% passes) | 0.45% VDD, 0.77% VSS by the flow's estimate over every M9 strap |
+| SLVT share | 25% of cells | 1.2% | 1.1% | 4.0% (1,442 of 35,885) | 4.0% | 3.4% (1,215 of 36,192) | 2.6% |
+| Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) | unchanged | unchanged ([frozen] against 1.3 and [[rebuilt]] passed) | unchanged by the early run's checks; [frozen] not run yet |
+| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with | 32,043 synthesized, 36,192 placed without taps | 31,800 synthesized, 35,568 cells |
+| Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0 router markers; DRC passed (106 of 529 windows) | 0 router markers; DRC not run |
+| Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same | the same | 0; 1,000; 1,000; 256 (make r14-bench and sign-off's bench, 800 ps) | 0; 1,000; 1,000; 256 (make wide-bench) |
+| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) | 1,100 s, 24 steps (fresh clone of faf19fb, beside the 1.3 release run) | 1,285 s, 30 steps (fresh clone of a508f2c, beside the 1.4 sign-off run) | 2,173 s, 34 steps, with the 1.5 flow through placement and its early sign-off run (fresh clone of b6229a0, beside the 1.4 release run at ten jobs) |
 
 ## Building and testing
 
