@@ -90,7 +90,9 @@ Six releases stand side by side, each built from committed files by `make`.
   simulators at 800 ps and at 888.9 ps on the 1.3 RTL, and the tag race still
   fails on the 1.2 RTL. Run r14-record, sign-off with `--record`, passed 29
   checks and failed gatesim's scan run on the final netlist, which the second
-  bench change mends. RELEASE14
+  bench change mends. Its release run, `signoff run
+  signoff/summer_llr_1250.toml --release` with both bench patches, was under
+  way when this was written. **Release 1.4 is not signed off yet.**
 
 - **Release 1.5** is the wide-bank derivative for a controller whose memory
   library offers the accumulator as 256x256 SRAMs: exactly the 1.3 function,
@@ -147,7 +149,11 @@ Open, each with its reason in the integration notes or a run record:
   has not been run. One 1.4 sign-off run at `-j 8` peaked at 30.9 GB of the
   machine's 47 (run r14-record, `scripts/mem_peak.py`), so two sign-off runs
   at once do not fit with 5 GB to spare, and the runs go one after another.
-  OPENSCHEDULE
+  Run one after another, the sign-off runs took 52, 52, 58 and 85 minutes
+  (run r13-signoff) and 125 minutes for 1.4 (run r14-record, partly beside
+  the 1.5 layout), so the five come to about six hours with the layouts,
+  over the five-hour target. The other releases' peaks have not been
+  measured, and raising the jobs of a run made alone is untried.
 - Release 1.4 misses the block's own IR share: sign-off put the static drop
   at 1.41% on VDD and 1.56% on VSS at 63.0 mW (run r14-record), under the
   3% limit but over the 1.5% that the block keeps for itself, so `make
