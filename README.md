@@ -122,9 +122,9 @@ below. Sign-off's twelve bench runs took 4.4 to 8.4 s together, far from the
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, where the
 1.2 rule "ERROR_TAG keeps its tag" against a same-cycle clear is changed in
-1.3) and its review table (`doc/design_review.rst`, R1 to R25 and S1 to S4,
+1.3) and its review table (`doc/design_review.rst`, R1 to R31 and S1 to S4,
 R18 to R24 from the review of the 1.2 clock structure, R25 from that of the
-1.3 change), the RTL (frozen at commit 6eb1b34, locked since 1.0, with the
+1.3 change, R26 to R31 from that of the 1.5 plan), the RTL (frozen at commit 6eb1b34, locked since 1.0, with the
 1.1 and 1.2 patches locked too, and the 1.3 patch), the reference model and
 the self-checking testbench (13 runs, 14 in 1.1, 15 in 1.2, whose patch adds
 a clear meeting a drop at 65,535, and 16 in 1.3, whose patch adds the tag race
