@@ -318,3 +318,13 @@ The record of each run is the file of its name in this folder.
      - 0 router markers; DRC not run
      - 35,568
      - 6,108 cells, 11,874 macros
+   * - release14
+     - 1acd132
+     - signoff run --release on the 1.4 layout with both 1.4 bench patches: SIGNOFF PASS, 31 passed, nothing open, figures equal to run r14-record's; the own IR check fails (VSS 1.56% over the block's 1.5%)
+     - +83.5
+     - 0
+     - +11.6
+     - no overflow
+     - 0 router markers, DRC passed
+     - 36,192
+     - 6,171 cells, 11,938 macros

@@ -90,9 +90,12 @@ Six releases stand side by side, each built from committed files by `make`.
   simulators at 800 ps and at 888.9 ps on the 1.3 RTL, and the tag race still
   fails on the 1.2 RTL. Run r14-record, sign-off with `--record`, passed 29
   checks and failed gatesim's scan run on the final netlist, which the second
-  bench change mends. Its release run, `signoff run
-  signoff/summer_llr_1250.toml --release` with both bench patches, was under
-  way when this was written. **Release 1.4 is not signed off yet.**
+  bench change mends. `signoff run signoff/summer_llr_1250.toml --release`
+  with both bench patches then gave `SIGNOFF PASS summer_llr_1250: 31
+  passed` with nothing open, its figures equal to run r14-record's
+  (`runs/release-1.4.rst`). **Release 1.4 is commit 1acd132**, at which the
+  checkout stood for that run. Its own IR check fails (see Open), and its
+  place in a clean-checkout `make signoff` has not been run.
 
 - **Release 1.5** is the wide-bank derivative for a controller whose memory
   library offers the accumulator as 256x256 SRAMs: exactly the 1.3 function,
@@ -216,7 +219,7 @@ r12-signoff (the clean-checkout `make signoff` of commit 7e90797), and release
 which later commits rebuild byte for byte; the release run of faf19fb gave
 the same), unless the row names another run. The 1.4 column takes its figures from run r14-record, the sign-off run of
 the 1.4 layout (commit 74422b0 with the 1.4 bench), whose figures the release
-run compared with the committed rows, and its own checks from runs
+run of commit 1acd132 found equal, and its own checks from runs
 r14-try3 and r14-bench, unless the row names another run. The 1.5 column
 holds the flow's figures and sign-off's timing group of run wide-measure,
 since no whole sign-off run of 1.5 has been made.
