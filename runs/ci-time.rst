@@ -111,6 +111,11 @@ with the 1.4 release run at ten jobs, which slowed every step: the 1.3 and
 1.0 sign-off function checks took 2,173 and 2,039 s (1,285 and 1,182 s
 beside a run at eight jobs before), and the three early sign-off runs 1,259
 to 1,479 s each (630 to 754 s before). The derivative's own steps took 107 s
-(flow), 53 s (equivalence) and 5 s (floorplan check). A run alone on the
-machine has not been timed since these steps were added, so whether CI stays
-near 20 minutes is open.
+(flow), 53 s (equivalence) and 5 s (floorplan check). A second fresh clone, of commit 4de82e4, ran alone on the machine: ``ci: 34
+passed, 0 failed`` in 1,794 s, still a third over the 20-minute aim. The 1.3
+and 1.0 sign-off function checks took 1,794 and 1,658 s, and the three early
+sign-off runs 1,097 to 1,289 s, which run side by side at two jobs each
+beside the function checks at eight and five, 19 threads on 15 cores. The
+third early run, the derivative's, is what the 1.5 steps added; giving the
+early runs fewer neighbours, or running the derivative's after the others,
+is untried.
