@@ -170,6 +170,8 @@ Open, each with its reason in the integration notes or a run record:
   breakdown against 1.2, and its place in `make signoff`. The derivative's
   bench keeps the weaknesses of 1.3, and the directed run of two or three
   dies in column step (design review R27) is not written.
+- CI takes 1,794 s alone (`runs/ci-time.rst`), over its 20-minute aim,
+  since the derivative's early sign-off run joined the two others.
 - The 1.0 to 1.3 benches keep the scan run's fault that the 1.4 bench mends:
   their capture can raise test_mode with scan_en left high by the
   mission-mode wiggle, which their random draws happen to avoid at 888.9 ps
