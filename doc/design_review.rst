@@ -189,13 +189,15 @@ sign-off checks by their group in the sign-off command.
      - Tags carry no codeword identity. After an abort or a ch or core reset,
        old beats can be counted into a re-armed slot and complete it with
        wrong counts.
-     - Fixed in the specification and design. Firmware stops the backend's
-       traffic for the slot and waits for SLOT_STATE.ingress_empty before
-       re-arming. The flag never reads 1 while an unchecked beat is inside.
+     - Fixed in the specification and design. Firmware stops all of the
+       backend's traffic and waits for SLOT_STATE.ingress_empty before
+       re-arming, since the flag covers the beats of every slot. The flag
+       never reads 1 while an unchecked beat is inside.
      - errors run (abort, wait, re-arm), resets run (ch and core reset in
        mid-traffic, then the same)
      - Passed (make bench, commit 6eb1b34). The flag can miss a beat
-       accepted up to about 5 ns before it is sampled, so it holds only
+       accepted up to one ch_clk cycle and four core_clk cycles before it is
+       sampled, so it holds only
        once the backend has stopped, as firmware is told
    * - S3
      - S

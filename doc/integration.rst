@@ -279,8 +279,9 @@ The block has 16 scan chains on scan_in[15:0] and scan_out[15:0]. Chains 0 to
 11 are on core_clk (677 or 678 flops), 12 and 13 on ch_clk (665 and 666), 14
 on the pclk domain (246) and 15 holds the four OCC control bits, 9,707 flops in
 all (scan-sim on the routed layout). The scan flops shift on scan_en AND
-test_mode, so scan_en is ignored in mission mode. Every scan_out is gated with
-test_mode and reads 0 in mission mode. The three transfer-output registers and
+test_mode, but the bank lanes' clock gates take scan_en itself, so it must be
+held low in mission mode. Every scan_out is gated with test_mode and reads 0
+in mission mode. The three transfer-output registers and
 the OCCs' own flops are not on the chains (the interface specification,
 section Test).
 
@@ -340,13 +341,14 @@ routed netlist on scan_clk with the PLL clocks running.
 
 The top-level test controller runs a capture as follows:
 
-#. Hold scan_clk low with both PLL clocks running, and raise test_mode.
-   scan_en may already be high, since it is ignored in mission mode. Each OCC
-   still passes three PLL pulses and then closes its PLL leg, so the first
-   scan_clk edge must come at least four cycles of the slower PLL clock (5 ns
-   at 800 MHz) after test_mode rises. The OCC simulation shows three pulses on
+#. Hold scan_clk low with both PLL clocks running and scan_en low, and raise
+   test_mode. Raise scan_en only after test_mode, before the first shift edge.
+   Each OCC still passes three PLL pulses and then closes its PLL leg, so the
+   first scan_clk edge must come at least four cycles of the slower PLL clock
+   (5 ns at 800 MHz) after test_mode rises. The OCC simulation shows three pulses on
    each root and both roots low at a first scan_clk edge exactly 5.0 ns after
-   test_mode rose (occ-sim, test mode entry).
+   test_mode rose (occ-sim, test mode entry, which it makes with scan_en
+   already high).
 #. With test_mode and scan_en high, shift all chains on scan_clk at up to
    100 MHz, chain 15 included (scan-sim, 806 shifts through every chain; and
    occ-sim, four shifts a load with the control bits checked in place).
@@ -371,11 +373,11 @@ The top-level test controller runs a capture as follows:
    end of run). Then apply all three resets for at least 40 ns each (section
    Resets), because every register holds scan data.
 
-A capture gives PLL pulses only after scan_en has been high in test mode for
-at least three cycles of the slower PLL clock, which every load shift does.
-Capture 1 shows it with scan_en high for only 3.75 ns and no shift (occ-sim,
-capture 1). The three cycles cover the two synchronizer flops of each OCC and
-the flop that arms its pulse counter.
+A capture is sure to give PLL pulses once scan_en has been high in test mode
+for three cycles of the slower PLL clock, which every load shift does. A
+shorter high that a PLL edge samples can arm the counters too. Capture 1 shows
+three cycles, with scan_en high for only 3.75 ns and no shift (occ-sim,
+capture 1).
 
 Some cases cannot be shown by a zero-delay simulation. When test_mode or
 scan_en changes close to a PLL edge, the first synchronizer flop can resolve a
@@ -641,7 +643,8 @@ What the top level provides
 - An APB master with pready and pslverr, inside 2.0 ns each way against pclk.
   Every transfer has at least one wait state, and a core register access
   takes 8 to 9 pclk cycles, or up to 24 while the mapper holds the table
-  memory.
+  memory, counted from the setup cycle to the cycle in which apb_pready is
+  high, both included.
 - The three resets, each held for at least 40 ns.
 - test_mode as a static strap and the test controller sequence above.
 - Supply bumps on the block's M9 mesh as assumed above (rows 54 um apart,

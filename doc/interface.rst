@@ -21,7 +21,9 @@ Ports
 
 All data ports are registered next to their pins. Inputs are sampled on the
 rising edge of their clock and outputs change only after a rising edge, apart
-from the three transfer outputs that a reset forces low (see Resets).
+from the three transfer outputs that a reset forces low (see Resets). The
+figures and bounds of this page hold at the rated clock frequencies, where the
+800 MHz ingress, not the scheduler, sets the rate.
 
 =====================  ====  ===========  ========  ================================================
 Port                   Dir   Width        Clock     Function
@@ -94,10 +96,12 @@ column: each cell's count rises by the beat's sense bit. The order in which
 beats reach a column does not change the result, so ranks may arrive out of
 order, interleaved with other slots, and back to back on one column.
 
-A slot stays filling until the last write into its cells has been done, a few
-core cycles after its last beat was accepted. A further beat of the slot in
-that time is dropped with cause 3 or 4, since every rank below the read count
-then has 128 accepted beats, and after completion with cause 2.
+A slot stays filling until the last write into its cells has been done. While
+no other beat or column read holds or waits for a bank group, that is within
+one ch_clk cycle and 12 core_clk cycles after its last beat was accepted. A
+further beat of the slot in that time is dropped with cause 3 or 4, since every
+rank below the read count then has 128 accepted beats, and after completion
+with cause 2.
 
 In sustained operation the block takes one beat every ch_clk cycle with
 in_ready high, as long as the scheduler is not stalled by bank conflicts. The
@@ -119,8 +123,13 @@ An arm (register ARM) takes an idle slot to filling, with a read count of 1 to
 15 and a table index of 0 to 255. It clears the slot's 128 column counts and 15
 rank beat counts. A slot becomes complete when every column count equals the
 read count and the last write into its cells has been done. Complete slots are
-mapped one at a time, in the order in which they completed. When the mapper has
-read the slot's last column, the slot returns to idle and its DONE bit is set,
+mapped one at a time, in the order in which they completed. The mapper is free
+five core_clk cycles after the grant of the previous slot's last column read
+(seven at LANES = 32). With room in the output path, it asks for the first
+column read of the next complete slot three core_clk cycles after the later of
+that slot's completion and its own freeing, and while no beat holds or waits
+for that bank group the read is granted in that cycle. When the mapper has read
+the slot's last column, the slot returns to idle and its DONE bit is set,
 even though some of its LLR beats may still be waiting in the output path. Both
 happen in the core cycle after the mapper's last column read of the slot is
 granted, at least five core cycles before the beat with llr_last is offered. A
@@ -134,12 +143,13 @@ cause 2.
 
 The block cannot tell an old beat from a new one: tags carry no codeword
 identity. After an abort, or after a ch_clk or core reset, firmware must stop
-the backend's traffic for the slot and wait until SLOT_STATE.ingress_empty
-reads 1 before arming the slot again. Beats that arrive after the re-arm are
-counted as the new codeword's. ingress_empty is 1 when no accepted beat waits in
-the FIFO or the check or is still on its way to a bank, as the core sees it. A
-beat accepted at the pins up to about 5 ns before the flag is sampled can still
-be missing from it.
+all of the backend's traffic and wait until SLOT_STATE.ingress_empty reads 1
+before arming the slot again, since the flag covers the beats of every slot.
+Beats that arrive after the re-arm are counted as the new codeword's.
+ingress_empty is 1 when no accepted beat waits in the FIFO or the check or is
+still on its way to a bank, as the core sees it. A
+beat accepted at the pins up to one ch_clk cycle and four core_clk cycles
+before the flag is sampled can still be missing from it.
 
 LLR output
 ----------
@@ -167,9 +177,10 @@ high.
 
 With the decoder always ready and no beat of another slot contending for the
 bank groups, the beats of one codeword leave in 256 consecutive core_clk
-cycles (LANES = 64). Under any ingress traffic they leave within 1,024 core_clk
-cycles, because a waiting column read takes its bank group after at most four
-cycles plus the second cycle of a read-modify-write already issued. Codewords
+cycles (512 at LANES = 32). Under any ingress traffic, at either LANES, they
+leave within 1,024 core_clk cycles, because a waiting column read takes its
+bank group after at most four cycles plus the second cycle of a
+read-modify-write already issued. Codewords
 leave in the order in which they completed, never interleaved.
 
 APB
@@ -177,11 +188,14 @@ APB
 
 The APB slave follows AMBA APB (version 2.0 with pready and pslverr). Every
 transfer has at least one wait state, because the ports are registered.
-Registers of the APB domain answer in the second cycle of the access phase.
-Registers in the core domain are reached through the bridge and answer within
-24 pclk cycles, later only while the mapper holds the table memory (a mapper
-fetch takes one core cycle per slot). apb_pslverr is valid with apb_pready
-and is high for the cases marked below. paddr[1:0] are ignored.
+Registers of the APB domain answer in the second cycle of the access phase
+(later just after a pclk reset, see Resets). Registers in the core domain are
+reached through the bridge and answer within 24 pclk cycles, from the setup
+cycle to the cycle in which apb_pready is high, both included, later only while
+the mapper holds the table memory (a mapper fetch takes one core cycle per
+slot). A core access takes effect before its apb_pready rises. apb_pslverr is
+valid with apb_pready and is high for the cases marked below. paddr[1:0] are
+ignored.
 
 ===========  ==========  =====  ================================================================
 Address      Name        Type   Fields
@@ -194,7 +208,7 @@ Address      Name        Type   Fields
 0x014        ERROR       R/W1C  [0] drop, [1] arm_refused, [2] abort_refused
 0x018        ERROR_TAG   R      [1:0] slot, [7:4] rank, [18:8] byte column, [26:24] cause
 0x01C        DROP_COUNT  R/WC   [15:0] dropped beats since the last clear or core reset, saturating at 65,535
-0x020 + 4s   RANK_MASK   R      [14:0] bit r set when rank r of slot s has 128 accepted beats
+0x020 + 4s   RANK_MASK   R      [14:0] bit r set when rank r of slot s has 128 accepted beats; cleared by an arm of the slot or a core reset, and kept through an abort
 0x800 + 8t   TABLE_LO    R/W    Table t, LLRs for counts 0 to 7, count k in [4k+3:4k]
 0x804 + 8t   TABLE_HI    R/W    Table t, LLRs for counts 8 to 15, count k in [4(k-8)+3:4(k-8)]
 ===========  ==========  =====  ================================================================
@@ -202,9 +216,10 @@ Address      Name        Type   Fields
 Writes to read-only registers and reads of ARM and ABORT complete without an
 error and change nothing (reads return 0). They are core accesses, so while the
 core is in reset they end with apb_pslverr like every other core access. An
-access to any other address ends with apb_pslverr and changes nothing. Unused
-bits read as 0. All registers but IRQ_ENABLE, the table staging register and
-the tables themselves live in the core domain.
+access to any other address ends with apb_pslverr in the second access cycle
+and changes nothing, also while the core is in reset. Unused bits read as 0
+and are ignored on writes. All registers but IRQ_ENABLE, the table staging
+register and the tables themselves live in the core domain.
 
 ARM ends with apb_pslverr, sets ERROR.arm_refused and changes nothing if the
 read count is 0 or the slot is not idle. ABORT ends with apb_pslverr, sets
@@ -240,8 +255,8 @@ DONE bits and the other ERROR bits keep the rule of release 1.0: an event wins
 over a clear in the same cycle, and the bit stays set.
 
 apb_irq is high while ``(DONE & IRQ_ENABLE[3:0]) != 0`` or while ERROR is not
-0 and IRQ_ENABLE[4] is set. It follows a change of DONE or ERROR within
-8 pclk cycles.
+0 and IRQ_ENABLE[4] is set. It follows a change of DONE or ERROR, or an
+IRQ_ENABLE write, within 8 pclk cycles.
 
 Where requests meet
 -------------------
@@ -290,33 +305,40 @@ Reset           Effect
 ==============  ================================================================================
 core_rst_n      Drops every beat in the ingress FIFO and the core pipeline, returns every slot to
                 idle, clears DONE, ERROR, ERROR_TAG, DROP_COUNT and RANK_MASK, empties the output
-                path and holds llr_valid low. APB accesses to core registers end at once with
-                apb_pslverr while the core is in reset. The tables are kept. A TABLE_HI write
-                in flight ends with apb_pslverr unless its acknowledge has already crossed, and
-                the table then holds its old or its new word whole, so firmware rewrites a table
-                whose TABLE_HI write ended with apb_pslverr. The staging register is in pclk and
-                keeps a TABLE_LO write across a core reset.
+                path and holds llr_valid low. APB accesses to core registers and to the tables,
+                all but IRQ_ENABLE accesses and TABLE_LO writes, end with apb_pslverr while the core is
+                in reset: from the fourth pclk edge after core_rst_n falls they end with
+                apb_pslverr in the second access cycle, and one started earlier ends by the
+                sixth edge, with apb_pslverr unless its acknowledge has already crossed. The
+                tables are kept. A TABLE_HI write in flight ends with apb_pslverr unless its
+                acknowledge has already crossed, and the table then holds its old or its new
+                word whole, so firmware rewrites a table whose TABLE_HI write ended with
+                apb_pslverr. The staging register is in pclk and keeps a TABLE_LO write across
+                a core reset.
 ch_rst_n        Drops every beat in the ingress FIFO and holds in_ready low. Slots keep their
                 state, so a slot that loses beats never completes until firmware aborts it.
 pclk_rst_n      Returns IRQ_ENABLE and the staging register to 0 and holds apb_pready and apb_irq
-                low. A transfer in flight is abandoned; an arm or abort in it takes full effect or
-                none, and the core side of the bridge is cleared.
+                low. A transfer in flight is abandoned; a write in it takes full effect or none,
+                and the core side of the bridge is cleared.
 ==============  ================================================================================
 
 After the later of ch_rst_n and core_rst_n rises, in_ready rises within 16
 ch_clk cycles if the FIFO has room. After core_rst_n rises, APB accesses to
-core registers may still end with apb_pslverr for up to 8 pclk cycles, and
-are then served. After pclk_rst_n rises, a transfer may start on the first
-pclk edge. apb_irq is not forced low at once: it falls on the fourth rising
-pclk edge after pclk_rst_n falls (three edges of the reset synchronizer and its
-own register), or on the fifth if the fall comes too close to an edge to be
-sampled there. The tables survive every reset.
+core registers may still end with apb_pslverr, and then change nothing, for up
+to 8 pclk cycles, and are then served. After pclk_rst_n rises, a transfer may
+start on the first pclk edge. The APB domain leaves reset on the third edge,
+so a transfer to a register of the APB domain whose setup phase is on the
+first or second edge is answered in the fourth or third access cycle. apb_irq
+is not forced low at once: it falls on the fourth rising pclk edge after
+pclk_rst_n falls (three edges of the reset synchronizer and its own register),
+or on the fifth if the fall comes too close to an edge to be sampled there. The tables survive every reset.
 
 Test
 ----
 
 test_mode is static: 0 in mission mode and 1 in scan shift and capture. In
-mission mode scan_en is ignored.
+mission mode scan_en must be held low, since it is also the test enable of the
+bank lanes' clock gates.
 
 Every register is on a scan chain, and each chain is clocked by one domain in
 capture, with two exceptions. The three transfer-output registers (in_ready,
@@ -347,10 +369,10 @@ rises, the PLL leg of each OCC closes after the third or fourth PLL edge, so
 the first scan_clk edge comes at least four PLL cycles later. When it falls,
 the scan leg is cut at once and the PLL leg opens without waiting for a clock.
 Every register then holds scan data, so all three resets are applied for their
-minimum length before mission use. The OCC pulse counters are armed only while
-the synchronized scan_en is high, so a capture gives pulses only after scan_en
-has been high in test mode for at least three PLL cycles, which a load shift
-always does.
+minimum length before mission use. The OCC pulse counters are armed while the
+synchronized scan_en is high, so a capture is sure to give pulses once scan_en
+has been high in test mode for three PLL cycles, which a load shift always
+does. A shorter high that a PLL edge samples can arm the counters too.
 
 The capture sequence for the tester:
 

@@ -311,9 +311,9 @@ Tags carry no codeword identity, so the block cannot tell a late beat of an
 aborted codeword from a beat of the next codeword in the same slot. Old beats
 left in the backend or in the FIFO would be counted into a re-armed slot and
 could even complete it with wrong counts. After an abort, or a ch or core
-reset, firmware must therefore stop the backend traffic for the slot and wait
-for SLOT_STATE.ingress_empty before it re-arms the slot (the interface
-specification, section Slots).
+reset, firmware must therefore stop all of the backend's traffic and wait for
+SLOT_STATE.ingress_empty before it re-arms the slot, since the flag covers the
+beats of every slot (the interface specification, section Slots).
 
 The flag is a core_clk register. It is 1 when the FIFO is empty as the core
 sees it through the synchronized write pointer, the aligner's lookup, check and
@@ -322,8 +322,8 @@ beat in the ch_clk input register or a write pointer still in its synchronizer.
 A beat taken at the pins is written into the storage one ch_clk cycle later
 (1.25 ns), its pointer reaches the core within three core_clk edges (2.7 ns),
 and the flag register follows one cycle later (0.9 ns), so the flag may miss a
-beat accepted up to about 5 ns before it is sampled. That is why firmware reads
-it only after the backend has stopped.
+beat accepted up to one ch_clk cycle and four core_clk cycles before it is
+sampled. That is why firmware reads it only after the backend has stopped.
 
 Mapper
 ------
@@ -411,8 +411,8 @@ the APB access waits, then completes whole.
 The APB slave answers the pclk-domain registers itself and passes each other
 mapped access across the bridge. The bridge uses a four-phase handshake of
 request and acknowledge levels. A reset can only return a level to 0, which can
-end a handshake but never start one. An arm or abort caught by a pclk reset
-therefore takes full effect or none.
+end a handshake but never start one. A write caught by a pclk reset therefore
+takes full effect or none.
 
 A table is rewritten with two 32-bit APB writes. A TABLE_LO write only loads
 the staging register in the pclk domain. A TABLE_HI write sends its own data
@@ -534,11 +534,13 @@ test_mode is static and is set by case analysis in the SDC of each mode. It
 selects the OCCs' test path and scan_clk at the pclk test mux, bypasses the
 reset synchronizers, and holds off the asynchronous clear of the three forced
 port registers. The scan flops shift on scan_en AND test_mode, one AND gate
-that the flow adds in front of the scan enable tree, so scan_en is ignored in
-mission mode. scan_en itself is the test enable of the lane clock gates, opens
-the OCCs' scan_clk leg (only while test_mode is high) and arms the OCC pulse
-counters, which start when it falls. The lane registers keep their own load
-enables, so a lane gate held open in mission mode changes nothing but power.
+that the flow adds in front of the scan enable tree. scan_en itself is the
+test enable of the lane clock gates, so it must be held low in mission mode.
+It also opens the OCCs' scan_clk leg (only while test_mode is high) and arms
+the OCC pulse counters, which start when it falls. The lane registers keep
+their own load enables, so a lane gate held open in mission mode loses no
+count, but the power and IR figures, the func constraints and the timing
+models all take scan_en as low.
 
 Each OCC is a glitch-free switch between its PLL clock and a test path. Its
 output is one kit AO21 cell: the scan leg AND test_mode, OR the PLL leg. The
@@ -596,7 +598,7 @@ built as above around them.
   registers. The lane registers are left out by name, since they already sit
   behind their lane gate. Synthesis ties each inferred gate's SE low, and the flow joins it to
   the flops' scan enable (scan_en AND test_mode), so that every gated register
-  shifts and scan_en is still ignored in mission mode.
+  shifts and scan_en reaches these gates only in test mode.
 - Each bank SRAM's clock buffer hangs on its lane gate's output and sits beside
   the gate, as an SLVT BUFx24 that drives the long wire to the SRAM's clock pin
   itself. By the 1.0 rule the buffer hung level with a register leaf, at the
@@ -1807,9 +1809,12 @@ of its word a beat, lower half first, so a column read gives four beats and a
 codeword takes 512 beats. The beat order is given in the interface
 specification, section LLR output. The credit loop stays at 9 cycles, and the
 mapper needs room for four beats a grant, so the mapper holds 12 credits and
-each output FIFO 10 entries of half the width. At three reads a codeword, 512
-of the 540 cycles are then needed to map a codeword, which keeps up only while
-the decoder is always ready.
+each output FIFO 10 entries of half the width. At three reads a codeword,
+LANES = 32 needs 512 cycles a codeword without contention and about 650 under
+full-rate updates, more than the 540 in which the next codeword arrives, so it
+sustains about 85% of full-rate ingress. The sustained figures of section
+Throughput are those of LANES = 64. The bench builds LANES = 64 only, so it
+measures neither LANES = 32 figure.
 
 RTL freeze
 ----------

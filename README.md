@@ -180,6 +180,14 @@ Open, each with its reason in the integration notes or a run record:
   sweep check at seed 1 (`make r14-bench-13`, kept runnable as the record of
   that weakness; the 1.4 bench mends it). Over seven seeds the 1.3 bench
   reaches every cycle with no model mismatch (`make r14-bench-13-phases`).
+- The bench builds LANES = 64 only, as every release does. LANES = 32, which
+  the requirements accept, is run by no check, so the plan's LANES = 32 rate
+  (*Summer-LLR plan*, section Sizing with LANES) and the interface's LANES =
+  32 beat order and bounds are not measured by a project run.
+- The benches drive scan_en high in mission mode (their mission-mode
+  wiggle), which the interface now forbids, since scan_en is also the bank
+  lanes' clock-gate test enable. No count is lost by it, and the bench
+  stimulus is unchanged.
 - 1.4's port buffers on 191 in\_ and apb\_ inputs are HB4 delay cells. They
   count as port buffers, as every port buffer does; counted as hold cells they
   would make 1,036 against the limit of 1,000 (`runs/r14-trials.rst`).
