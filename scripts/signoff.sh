@@ -3,8 +3,9 @@
 # the project's own checks, the release-1.1 ECO on that layout with its own
 # sign-off configuration and the same checks, release 1.2, laid out afresh
 # beside 1.0, with its own, and the release-1.3 metal-only ECO on the 1.2
-# layout with its own, and release 1.4, the 1.25 GHz grade laid out afresh,
-# with its own. Every step runs; any miss fails.
+# layout with its own, release 1.4, the 1.25 GHz grade laid out afresh,
+# with its own, and release 1.5, the wide-bank derivative laid out afresh, with
+# its own. Every step runs; any miss fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,11 +18,13 @@ eco_jobs=${SIGNOFF_ECO_JOBS:-8}
 r12_jobs=${SIGNOFF_R12_JOBS:-8}
 r13_jobs=${SIGNOFF_R13_JOBS:-8}
 r14_jobs=${SIGNOFF_R14_JOBS:-8}
+wide_jobs=${SIGNOFF_WIDE_JOBS:-8}
 out=build/signoff/summer_llr
 eco_out=build/signoff/summer_llr_eco1
 r12_out=build/signoff/summer_llr_r12
 r13_out=build/signoff/summer_llr_r13
 r14_out=build/signoff/summer_llr_1250
+wide_out=build/signoff/summer_llr_wide
 log_dir=build/signoff-steps
 mkdir -p "$log_dir"
 rm -f "$log_dir"/*.result
@@ -65,10 +68,12 @@ later_layouts() {
     step r12-layout make r12-flow
     step r13-layout make r13-flow
     step r14-layout make r14-flow
+    step wide-layout make wide-flow
     # the abstracts and pin tables, which sign-off compares with the committed copies
     step r12-views-abstract make r12-views-abstract
     step r13-views-abstract make r13-views-abstract
     step r14-views-abstract make r14-views-abstract
+    step wide-views-abstract make wide-views-abstract
 }
 later_layouts &
 later_layouts_pid=$!
@@ -208,9 +213,32 @@ checks_13_and_14 &
 checks_13_pid=$!
 step r14-signoff signoff_verdict signoff/summer_llr_1250.toml "$r14_out" "$r14_jobs"
 wait "$checks_13_pid"
-checks_laid_out_signoff r14 R14_SIGNOFF "$r14_out"
 
-for config in summer_llr summer_llr_eco1 summer_llr_r12 summer_llr_r13 summer_llr_1250; do
+# release 1.5: its own checks that need no sign-off run, and those of 1.4 that
+# read the grade's run, beside the derivative's sign-off run, then the ones
+# that read the derivative's run
+checks_15_layout() {
+    local check
+    for check in hold-check scan-sim equiv occ-sim xcheck vt-check floorplan-check lane lane-cases; do
+        step "wide-$check" make "wide-$check"
+    done
+    step r13-lane make r13-lane
+    step wide-bench make -k -j 4 wide-bench
+}
+checks_14_signoff_and_15() {
+    checks_laid_out_signoff r14 R14_SIGNOFF "$r14_out"
+    checks_15_layout
+}
+checks_14_signoff_and_15 &
+checks_14_pid=$!
+step wide-signoff signoff_verdict signoff/summer_llr_wide.toml "$wide_out" "$wide_jobs"
+wait "$checks_14_pid"
+rm -f build/wide/reports/clock_check.rpt
+step wide-clock-check make wide-clock-check CLOCK_CHECK_SPEF="$PWD/$wide_out/parasitics"
+step wide-ir-check make wide-ir-check WIDE_SIGNOFF="$wide_out"
+step wide-views make wide-views VIEWS_PARASITICS=signoff WIDE_SIGNOFF="$wide_out"
+
+for config in summer_llr summer_llr_eco1 summer_llr_r12 summer_llr_r13 summer_llr_1250 summer_llr_wide; do
     [ -f "$log_dir/verdict-$config.txt" ] && echo "$config: $(tail -1 "$log_dir/verdict-$config.txt")"
 done
 passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)

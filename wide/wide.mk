@@ -121,7 +121,7 @@ wide-flow:
 
 # Own checks of the final layout by the 1.2 rules, with the wide bank's views:
 # clock check, scan shift, OCC, Vt share, hold cells, the abstract and the views
-WIDE_CHECKS_FROM_R12 = clock-check scan-sim occ-sim vt-check hold-check views-abstract views
+WIDE_CHECKS_FROM_R12 = clock-check scan-sim occ-sim vt-check hold-check ir-check views-abstract views
 WIDE_CHECK_VARS = CLOCK_CHECK_MACROS="$(WIDE_MACROS)" \
   SCAN_MACRO_MODELS="$(WIDE_SRC)/tb/models/fakeram7_256x256.v $(WIDE_SRC)/tb/models/fakeram_256x64.v"
 .PHONY: $(addprefix wide-,$(WIDE_CHECKS_FROM_R12))
@@ -162,3 +162,13 @@ WIDE_PATH_STAGE ?= 6_placed
 wide-path-classes:
 	@$(MAKE) --no-print-directory r14-path-classes R14_BUILD=$(WIDE_BUILD) R14_SDC_DIR=$(WIDE_SDC_DIR) \
 	  R14_VARIANT=$(WIDE_VARIANT) R14_PATH_STAGE=$(WIDE_PATH_STAGE)
+
+# generated record: the breakdown of a sign-off run of the 1.5 layout
+# (runs/breakdown-1.5.rst), from sign-off's power table of that run
+WIDE_RECORD_LABEL ?= release 1.5
+WIDE_RECORD_RUN ?= wide-record
+.PHONY: wide-breakdown
+wide-breakdown: $(WIDE_BUILD)/final.def
+	python3 scripts/breakdown.py $< --power $(WIDE_SIGNOFF)/power/instances.tsv \
+	  --config signoff/summer_llr_wide.limits.toml --label "$(WIDE_RECORD_LABEL), run $(WIDE_RECORD_RUN)" \
+	  --out runs/breakdown-1.5.rst
