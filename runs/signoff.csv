@@ -84,3 +84,20 @@ summer_llr_r13,setup_slack_ns,0.102874
 summer_llr_r13,synth_cells,31571
 summer_llr_r13,timed_endpoints,73342
 summer_llr_r13,wire_length_um,320293
+summer_llr_wide,bench_ingress_permille,1000
+summer_llr_wide,bench_ingress_stall_cycles,0
+summer_llr_wide,bench_map_cycles,256
+summer_llr_wide,bench_peak_cycles_per_kbeat,1000
+summer_llr_wide,cell_area_um2,6108.13
+summer_llr_wide,core_area_um2,47123.7
+summer_llr_wide,die_area_um2,49018
+summer_llr_wide,excepted_endpoints,15553
+summer_llr_wide,exceptions,49
+summer_llr_wide,hold_slack_ns,0.012046
+summer_llr_wide,max_delays_ns,19.2778
+summer_llr_wide,period_ns,0.888889
+summer_llr_wide,power_mw,46.5993
+summer_llr_wide,setup_slack_ns,0.088922
+summer_llr_wide,synth_cells,31795
+summer_llr_wide,timed_endpoints,72646
+summer_llr_wide,wire_length_um,286318
