@@ -49,6 +49,11 @@ built = "build/wide/views/pin_order.rst"
 name = "fakeram7_256x256"
 model = ["build/wide/src/tb/models/fakeram7_256x256.v"]
 
+# The 1.3 start layout of [frozen] holds the 256x128 banks, whose LEF sign-off
+# needs to read it; the derivative places none of them.
+[[macro]]
+name = "fakeram_256x128"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
