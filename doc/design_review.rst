@@ -422,9 +422,15 @@ sign-off checks by their group in the sign-off command.
      - The plan names the case. The interface leaves stalls from bank
        conflicts out of its one-beat-a-cycle promise, and the wide banks
        neither add nor remove it.
-     - A directed run with two and three dies in column step that counts
-       in_ready low cycles, proposed as a listed case
-     - Open: the directed run is not written
+     - The column_step run of the 1.5 bench (make wide-column-step), two and
+       then three dies in column step that count the ch_clk cycles with
+       in_valid high and in_ready low, and fail if in_ready never falls with
+       three. make wide-column-step-cases spreads the dies over both groups,
+       where that check must fail
+     - Passed in both simulators: column_step_2_dies_stall_cycles 47 and
+       column_step_3_dies_stall_cycles 117, no dropped beat, and the spread
+       dies fail the stall check (run wide-column-step,
+       runs/wide-column-step.rst)
    * - R28
      - M
      - The plan let nets leave a lane channel over a bank on M5 to M7, but

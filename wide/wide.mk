@@ -36,6 +36,46 @@ WIDE_BENCH_VARS = BENCH_DIR=$(WIDE_BUILD)/bench BENCH_FILES="$(addprefix $(WIDE_
 wide-bench wide-bench-sim wide-bench-verilator: wide-%: $(WIDE_SRC)/applied
 	@$(MAKE) --no-print-directory $* $(WIDE_BENCH_VARS)
 
+# Column step run of design review R27, on a copy of the patched 1.5 sources
+# with eco/bench15_step.patch, in the simulator and in Verilator. The 1.5
+# sources are an order-only prerequisite, so this target makes them when they
+# are missing but never remakes them under a run that reads build/wide.
+WIDE_STEP_BUILD ?= build/wide-column-step
+WIDE_STEP_SRC = $(WIDE_STEP_BUILD)/src
+WIDE_STEP_BENCH = $(WIDE_STEP_BUILD)/bench
+WIDE_STEP_RUN = +test=column_step
+# bad input: dies spread over both groups, where in_ready must not fall
+WIDE_STEP_CASE = +test=column_step,+column_offset=1
+WIDE_STEP_VARS = BENCH_DIR=$(WIDE_STEP_BENCH) BENCH_FILES="$(addprefix $(WIDE_STEP_SRC)/,$(WIDE_BENCH_FILES))" \
+  BENCH_CELLS=$(WIDE_STEP_SRC)/$(BENCH_CELLS) BENCH_RTL="$(patsubst $(WIDE_SRC)/%,$(WIDE_STEP_SRC)/%,$(WIDE_RTL))"
+wide_step_logs = $(foreach tool,sim verilator,$(WIDE_STEP_BENCH)/$(tool)_$(call bench_name,$(1)).log)
+
+.PHONY: wide-column-step wide-column-step-cases
+
+$(WIDE_STEP_SRC)/applied: eco/bench15_step.patch | $(WIDE_SRC)/applied
+	rm -rf $(WIDE_STEP_SRC)
+	mkdir -p $(WIDE_STEP_BUILD)
+	cp -r $(WIDE_SRC) $(WIDE_STEP_SRC)
+	rm -f $@
+	patch -p1 -s -d $(WIDE_STEP_SRC) --no-backup-if-mismatch < eco/bench15_step.patch
+	touch $@
+
+wide-column-step: $(WIDE_STEP_SRC)/applied
+	@$(MAKE) --no-print-directory bench $(WIDE_STEP_VARS) BENCH_RUNS="$(WIDE_STEP_RUN)"; status=$$?; \
+	  grep -H "^FIGURE column_step" $(call wide_step_logs,$(WIDE_STEP_RUN)); exit $$status
+
+wide-column-step-cases: $(WIDE_STEP_SRC)/applied
+	@if $(MAKE) --no-print-directory bench $(WIDE_STEP_VARS) BENCH_RUNS="$(WIDE_STEP_CASE)" \
+	  > $(WIDE_STEP_BUILD)/cases.log 2>&1; then \
+	  echo "FAIL wide-column-step-cases: the dies spread over both groups passed"; exit 1; fi
+	@for log in $(call wide_step_logs,$(WIDE_STEP_CASE)); do \
+	  if ! grep -qx "BENCH FAIL: in_ready never fell with three dies in column step" $$log \
+	    || [ "$$(grep -c 'ERROR:\|MISMATCH' $$log)" != 1 ]; then \
+	    echo "FAIL wide-column-step-cases: $$log does not fail on the stall check alone"; grep "ERROR:\|MISMATCH\|BENCH" $$log; exit 1; fi; \
+	  grep -H "^FIGURE column_step" $$log; \
+	done
+	@echo "PASS wide-column-step-cases: with the dies spread over both groups, the stall check fails in both simulators"
+
 # Bank lane test: no port traffic takes a count past 15, so the saturation of
 # the increments is tried on one lane of its own, in the simulator (four
 # states) and in Verilator (tests/lane/run.sh). LANE_CELLS is 64 on the wide
