@@ -224,6 +224,8 @@ checks_15_layout() {
     done
     step r13-lane make r13-lane
     step wide-bench make -k -j 4 wide-bench
+    step wide-column-step make wide-column-step
+    step wide-column-step-cases make wide-column-step-cases
 }
 checks_14_signoff_and_15() {
     checks_laid_out_signoff r14 R14_SIGNOFF "$r14_out"
