@@ -34,3 +34,10 @@ proc hook_before_hold_repair {} {
   uplevel #0 {source $flow_dir/r12/port_hold.tcl}
   uplevel #0 {source $flow_dir/r12/sram_launch.tcl}
 }
+
+# Bank SRAM clock buffers go to their lane gate's output, as in 1.2, and then
+# onto a ground strap inside their row (flow/r14/sram_buffers.tcl).
+proc hook_macro_clocks {} {
+  uplevel #0 {source $flow_dir/r12/sram_gates.tcl}
+  uplevel #0 {source $flow_dir/r14/sram_buffers.tcl}
+}
