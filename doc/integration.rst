@@ -855,6 +855,51 @@ The spare cells stand in the same 28 clusters of the same thirteen cells
 (364, 1.0% of the cells), at the places that the 1.4 placement gave them,
 listed in doc/spares-1.4.rst (make r14-spare-list). None is in use.
 
+Release 1.5, the wide-bank derivative
+-------------------------------------
+
+Release 1.5 is the block for a controller whose memory library offers the
+accumulator as 256x256 SRAMs. It has exactly the 1.3 function and register
+map, the clocks, modes and port budgets of the 1.125 GHz part, and the
+outline, ports, pins and pin order of 1.0 to 1.3, so the top level places it
+in the same spot. The LEF and the pin table rebuilt from the 1.5 layout equal
+the committed ones, and its sign-off configuration holds ports, pins, pin
+order and outline against the 1.3 final DEF ([frozen] in
+signoff/summer_llr_wide.toml). The layout is new (make wide-flow): cells,
+clock trees, netlist, SPEF, timing models and GDS are the derivative's own.
+
+What differs from the 1.125 GHz views:
+
+- **Macros.** Four fakeram7_256x256 banks (33.25 by 84 um, pins on M4 along
+  one 84 um edge) hold the accumulator, two in each leg of the L with their
+  pin edges facing a 21.6 um channel, and the fakeram_256x64 table memory
+  stays where it was (*Summer-LLR plan*, section Release 1.5). The block has
+  five SRAMs instead of nine. The top level needs the wide macro's LEF,
+  Liberty and GDS from its memory library, and reads no 256x128 view.
+- **SDC** (``wide/sdc``). The files are those of 1.2, except that the
+  typical-only derate of 10% early and late sits on the wide bank.
+- **Timing models and boundary files** come from the 1.5 layout, one per mode
+  and corner (make wide-views), and are read with the 1.5 SDC. On sign-off's
+  extraction they agree with block timing within 0.4 ps but for the scan
+  bounds that no model carries (runs/wide-models.rst).
+- **Clock arrival.** The trees are new. At SS on sign-off's extraction
+  core_clk's late-derated insertion is 301.7 ps and its skew 51.2 ps, and
+  ch_clk's skew 8.3 ps (make wide-clock-check on run release15; 1.2 had
+  310.0 and 41.0 ps on the flow's wires). A top level balanced to 1.2's
+  arrival balances again to these figures.
+- **Power.** Sign-off counts each wide bank at 4.0 mW and the table memory
+  at 0.5 mW at full rate (the derivative's limits), 16.5 mW in all as in
+  1.2, and measured 46.6 mW on the workload at TT against 1.2's 57.8 mW (run
+  wide-record), since the five macros' Liberty power is lower than the nine's
+  (runs/breakdown-1.5.rst). Both SRAM views are typical-only, so the figure
+  is an estimate.
+- **IR.** With the same bump array, sign-off's static drop is 0.81% on VDD
+  and 1.22% on VSS (run release15), within the 1.5% that the block keeps for
+  itself (make wide-ir-check), so the top level keeps its 1.5%.
+
+The spare cells stand in the same 28 clusters of the same thirteen cells
+(364), at the places that the 1.5 placement gave them. None is in use.
+
 Open items
 ----------
 

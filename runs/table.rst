@@ -328,3 +328,23 @@ The record of each run is the file of its name in this folder.
      - 0 router markers, DRC passed
      - 36,192
      - 6,171 cells, 11,938 macros
+   * - wide-record
+     - f7e2123
+     - signoff run --only of the figure groups with --record on the 1.5 layout: 8 checks passed, 17 figures written to runs/signoff.csv
+     - +88.9
+     - 0
+     - +12.0
+     - no overflow
+     - 0 router markers
+     - 35,568
+     - 6,108 cells, 11,874 macros
+   * - release15
+     - 38e6ddc
+     - signoff run --release on the 1.5 layout: SIGNOFF PASS, 31 passed, nothing open, figures equal to run wide-record's; IR 0.81% VDD, 1.22% VSS; 46.6 mW
+     - +88.9
+     - 0
+     - +12.0
+     - no overflow
+     - 0 router markers, DRC passed
+     - 35,568
+     - 6,108 cells, 11,874 macros

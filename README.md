@@ -21,7 +21,9 @@ has the decoder's notch in the northeast, the west-leg banks in the
 northwest, the south-leg banks in the southeast and the table SRAM near the
 inner corner. Standard cells are grey and clock nets in colour, and fill cells
 and signal wires are hidden. The pictures of 1.2 and 1.0 are
-`doc/images/final-1.2.png` and `doc/images/final.png`.
+`doc/images/final-1.2.png` and `doc/images/final.png`, and that of the
+1.5 derivative, with its four wide banks, `doc/images/final-1.5.png` (`make
+wide-flow`, the layout of runs wide-measure and release15).
 
 ## Status
 
@@ -110,9 +112,18 @@ Six releases stand side by side, each built from committed files by `make`.
   and macro placement (`flow/wide/`, `wide/sdc/`,
   `signoff/summer_llr_wide.toml`), it met every measured target at the first
   pass: 670 hold cells, and setup +88.9 ps and hold +12.0 ps in sign-off's
-  timing group (run wide-measure, `runs/wide-measure.rst`). **Release 1.5 is
-  not signed off**: its whole sign-off run, power, views and place in `make
-  signoff` are still to come.
+  timing group (run wide-measure, `runs/wide-measure.rst`). Its figures were
+  recorded by a sign-off run of the figure groups (run wide-record, 46.6 mW
+  against 1.2's 57.8), and `signoff run signoff/summer_llr_wide.toml
+  --release` then gave `SIGNOFF PASS summer_llr_wide: 31 passed` with nothing
+  open, [frozen] ports, pins, pin order and outline against 1.3 included
+  (`runs/release-1.5.rst`, breakdown against 1.2 in
+  `runs/breakdown-1.5.rst`). **Release 1.5 is commit 38e6ddc**, at which the
+  checkout stood for that run. Its own clock and IR checks pass on that
+  run's extraction, and a directed run streams two and three dies in column
+  step, where in_ready stalls as design review R27 foresaw
+  (`runs/wide-column-step.rst`). Its place in a clean-checkout `make
+  signoff` has not been run.
 
 A clean-checkout `make signoff` of all four released configurations, from a
 fresh clone of commit 63144e6 (the design inputs of 1.3 with the lock copied
@@ -164,12 +175,11 @@ Open, each with its reason in the integration notes or a run record:
   clock gate of lane 6 in the west leg. The grid is 1.2's, and the grade's
   power is 9% higher. A denser grid over the west leg, or a share agreed
   with the top level, is not done.
-- Release 1.5: its whole sign-off run (power against 57.8 mW, IR on the
-  bumps, DRC, LVS, [frozen], mutants and coverage on the derivative), its
-  timing models (`flow/views.tcl` reads the narrow bank's views), its
-  breakdown against 1.2, and its place in `make signoff`. The derivative's
-  bench keeps the weaknesses of 1.3, and the directed run of two or three
-  dies in column step (design review R27) is not written.
+- Release 1.5: its place in a clean-checkout `make signoff`
+  (`scripts/signoff.sh` has its steps, but that script has not been run in
+  its six-release form). The derivative's bench keeps the weaknesses of 1.3,
+  and the column-step run is not in sign-off's bench (`wide/design.json`
+  lists the 1.3 runs), so only `make wide-column-step` runs it.
 - CI takes 1,794 s alone (`runs/ci-time.rst`), over its 20-minute aim,
   since the derivative's early sign-off run joined the two others.
 - The 1.0 to 1.3 benches keep the scan run's fault that the 1.4 bench mends:
@@ -231,28 +241,28 @@ the same), unless the row names another run. The 1.4 column takes its figures fr
 the 1.4 layout (commit 74422b0 with the 1.4 bench), whose figures the release
 run of commit 1acd132 found equal, and its own checks from runs
 r14-try3 and r14-bench, unless the row names another run. The 1.5 column
-holds the flow's figures and sign-off's timing group of run wide-measure,
-since no whole sign-off run of 1.5 has been made.
+takes its figures from run release15, the release run of commit 38e6ddc on
+the layout of run wide-measure, unless the row names another run.
 The 1.0 and 1.1 figures of run r12-signoff equal those.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 (run r14-record unless named) | 1.5 (run wide-measure) |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 (run r14-record unless named) | 1.5 (run release15 unless named) |
 |---|---|---|---|---|---|---|---|
-| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk (800 ps in 1.4); 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 | +102.9 ps, TNS 0; the new tag path +278 ps | +83.5 ps at 800 ps (llr_ready into the south half's skid registers), TNS 0 | +88.9 ps (sign-off's timing group), TNS 0 |
-| Hold, all modes, SS and FF | 0 ps; 1.2 and 1.4 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) | +11.6 ps (FF) | +12.0 ps (FF, sign-off's timing group) |
-| Power, TT, workload | 1.2 goal 60.6 mW, 1.4 goal 64.2 mW | 63.8 mW | 63.8 mW | 57.8 mW | 57.8 mW | 63.0 mW (1.4 goal 64.2 mW) | not measured yet (goal 57.8 mW) |
-| Cell area (taps left out) | 1.2 and 1.4 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares | 6,160.8 um2 (two spares in use) | 6,171 um2 (1.4 goal 6,823.4 um2) | 6,108 um2 by the flow (goal 6,823.4 um2) |
+| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk (800 ps in 1.4); 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 | +102.9 ps, TNS 0; the new tag path +278 ps | +83.5 ps at 800 ps (llr_ready into the south half's skid registers), TNS 0 | +88.9 ps, TNS 0 |
+| Hold, all modes, SS and FF | 0 ps; 1.2 and 1.4 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) | +11.6 ps (FF) | +12.0 ps (FF) |
+| Power, TT, workload | 1.2 goal 60.6 mW, 1.4 goal 64.2 mW | 63.8 mW | 63.8 mW | 57.8 mW | 57.8 mW | 63.0 mW (1.4 goal 64.2 mW) | 46.6 mW (goal 57.8 mW) |
+| Cell area (taps left out) | 1.2 and 1.4 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares | 6,160.8 um2 (two spares in use) | 6,171 um2 (1.4 goal 6,823.4 um2) | 6,108.1 um2 (goal 6,823.4 um2) |
 | Cells added, removed, moved, resized; nets rerouted | 1.3 goals 0 and exactly 7 | | 95, 62, 0, 0; 210 | (new layout) | 0, 0, 0, 0; 7 | (new layout) | (new layout) |
 | Masks changed | 1.3: metal and via only | | full set | full set | 12: M2 to M7, V1 to V6 | full set | full set |
 | Hold cells | 1.2 and 1.4 limit 1,000 | 2,418 | 2,418 | 988 | 988 | 845 (limit 1,000; 1,036 with the 191 HB4 port buffers) | 670 (861 with the 191 HB4 port buffers) |
 | Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 35,885 placed) | 2 in use, 334 gates and flops free | 28 clusters, 364 cells (1.0% of 36,192) | 28 clusters, 364 cells |
-| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 310.0 ps late-derated at SS (288.0 ps mean) | the 1.2 trees, unchanged | 330.1 ps late-derated at SS on the flow's wires | 309.0 ps late-derated at SS; 301.7 ps on sign-off's timing-group extraction |
-| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS | the same as 1.2 | 61.2 ps, 5.5 ps at SS on the flow's wires | 53.5 ps, 9.1 ps at SS |
-| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.41% VDD, 1.56% VSS at 63.0 mW: VSS is over the block's 1.5%, so `make r14-ir-check` fails (sign-off's 3% passes) | 0.45% VDD, 0.77% VSS by the flow's estimate over every M9 strap |
+| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 310.0 ps late-derated at SS (288.0 ps mean) | the 1.2 trees, unchanged | 330.1 ps late-derated at SS on the flow's wires | 301.7 ps late-derated at SS on sign-off's extraction (309.0 ps on the flow's wires, run wide-measure) |
+| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS | the same as 1.2 | 61.2 ps, 5.5 ps at SS on the flow's wires | 51.2 ps, 8.3 ps at SS on sign-off's extraction |
+| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.41% VDD, 1.56% VSS at 63.0 mW: VSS is over the block's 1.5%, so `make r14-ir-check` fails (sign-off's 3% passes) | 0.81% VDD, 1.22% VSS at 46.6 mW; `make wide-ir-check` passes |
 | SLVT share | 25% of cells | 1.2% | 1.1% | 4.0% (1,442 of 35,885) | 4.0% | 3.4% (1,215 of 36,192) | 2.6% |
-| Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) | unchanged | unchanged ([frozen] against 1.3 and [[rebuilt]] passed) | unchanged by the early run's checks; [frozen] not run yet |
-| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with | 32,043 synthesized, 36,192 placed without taps | 31,800 synthesized, 35,568 cells |
-| Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0 router markers; DRC passed (106 of 529 windows) | 0 router markers; DRC not run |
-| Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same | the same | 0; 1,000; 1,000; 256 (make r14-bench and sign-off's bench, 800 ps) | 0; 1,000; 1,000; 256 (make wide-bench) |
+| Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) | unchanged | unchanged ([frozen] against 1.3 and [[rebuilt]] passed) | unchanged ([frozen] against 1.3 and [[rebuilt]] passed) |
+| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with | 32,043 synthesized, 36,192 placed without taps | 31,795 synthesized, 35,568 placed without taps |
+| Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0 router markers; DRC passed (106 of 529 windows) | 0 router markers; DRC passed (106 of 529 windows) |
+| Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same | the same | 0; 1,000; 1,000; 256 (make r14-bench and sign-off's bench, 800 ps) | 0; 1,000; 1,000; 256 (sign-off's bench and make wide-bench) |
 | CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) | 1,100 s, 24 steps (fresh clone of faf19fb, beside the 1.3 release run) | 1,285 s, 30 steps (fresh clone of a508f2c, beside the 1.4 sign-off run) | 1,794 s, 34 steps, with the 1.5 flow through placement and its early sign-off run (fresh clone of 4de82e4, alone; 2,173 s for b6229a0 beside the 1.4 release run) |
 
 ## Building and testing
