@@ -63,10 +63,13 @@ signoff_pid=$!
 
 # The same on release 1.3, whose patched copy holds every patch of 1.2 and the
 # 1.3 RTL and bench patches. The 1.2 copy differs from it by the one RTL line and
-# the tag race, so its sign-off function checks are left to make signoff.
+# the tag race, so its sign-off function checks are left to make signoff. The
+# coverage of the 1.3 copy is left to make signoff too: its RTL is 1.0's but
+# for the two patches, whose lines the 1.3 bench runs here, and a second
+# coverage build made this the longest step of CI.
 r13_function() {
     make r13-sources && signoff_step signoff/summer_llr_r13.toml build/signoff/ci-r13-function \
-        --only lock,design,bench,coverage -j "$patched_signoff_jobs"
+        --only lock,design,bench -j "$patched_signoff_jobs"
 }
 step r13-signoff-function r13_function &
 r13_signoff_pid=$!
@@ -91,27 +94,26 @@ function_group() {
 function_group &
 function_pid=$!
 
-# layouts through placement
+# Layouts through placement, one after another, each early sign-off run
+# starting as soon as its placement stands. The other checks of the placed
+# designs run one after another after them: each make call rehashes the flow's
+# inputs, which two calls at once would race on.
 step flow make ci-flow place
-step r12-flow make r12-place
-step r14-flow make r14-place r14-ci-flow
-step wide-flow make wide-place wide-ci-flow
-lost=()
-wait "$function_pid" || lost+=("function-group, ended early")
-
-# The early sign-off run goes beside the other checks of the placed design, which
-# run one after another: each make call rehashes the flow's inputs, which two
-# calls at once would race on.
 step signoff-early signoff_step signoff/summer_llr.toml build/signoff/ci-early --early build/flow/early.def -j "$early_jobs" &
 early_pid=$!
-# and that of the 1.25 GHz grade on its own placement, with its own constraints
+step r12-flow make r12-place
+# the 1.25 GHz grade on its own placement, with its own constraints
+step r14-flow make r14-place r14-ci-flow
 step r14-signoff-early signoff_step signoff/summer_llr_1250.toml build/signoff/ci-r14-early --early build/r14/early.def \
     -j "$early_jobs" &
 r14_early_pid=$!
-# and that of the wide-bank derivative on its own placement
+# the wide-bank derivative on its own placement
+step wide-flow make wide-place wide-ci-flow
 step wide-signoff-early signoff_step signoff/summer_llr_wide.toml build/signoff/ci-wide-early --early build/wide/early.def \
     -j "$early_jobs" &
 wide_early_pid=$!
+lost=()
+wait "$function_pid" || lost+=("function-group, ended early")
 step floorplan-check make floorplan-check
 step vt-check make vt-check
 step equiv make equiv
