@@ -804,7 +804,9 @@ Release 1.4, the 1.25 GHz grade
 -------------------------------
 
 Release 1.4 is the faster part: core_clk at 800 ps, with exactly the 1.3
-function and register map. Its outline, ports, pins and pin order are those
+function and register map. Release 1.4.1 is the same part laid out again with
+two bank clock buffers moved onto ground straps, and the figures below are
+its own. Its outline, ports, pins and pin order are those
 of 1.0 to 1.3, so the top level places either grade in the same spot; the LEF
 and the pin table rebuilt from the 1.4 layout equal the committed ones, and
 its sign-off configuration holds ports, pins, pin order and outline against
@@ -824,12 +826,13 @@ What differs from the 1.125 GHz views:
   shift-mode hold exception behind the OCCs, proved by the same OCC
   simulation, now with an 800 ps PLL clock (make r14-occ-sim). At 800 ps the
   llr\_ budget leaves 421 ps inside the block where 1.125 GHz left 507.
-- **Timing models and boundary files** come from the 1.4 layout, one per mode
-  and corner (make r14-views), and are read with the 1.4 SDC.
-- **Clock arrival.** The trees are new; at SS on the flow's wires core_clk's
-  late-derated insertion is 330.1 ps (1.2: 310.0) and its skew 61.2 ps
-  (1.2: 41.0), within the 350 and 80 ps targets. A top level balanced to
-  1.2's arrival must balance again to the 1.4 figures.
+- **Timing models and boundary files** come from the 1.4.1 layout, one per
+  mode and corner (make r14-views), and are read with the 1.4 SDC.
+- **Clock arrival.** The trees are new; at SS on sign-off's extraction
+  core_clk's late-derated insertion is 325.4 ps and its skew 58.3 ps (make
+  r14-clock-check on run release141; 1.2: 310.0 and 41.0 ps on the flow's
+  wires), within the 350 and 80 ps targets. A top level balanced to 1.2's
+  arrival must balance again to the 1.4.1 figures.
 - **Input ports.** The buffers of 191 in\_ and apb\_ inputs are HB4 delay
   cells (HB4xp67, RVT) instead of fast buffers, so that they give the hold
   delay that port-net chains gave in 1.2. Their input pin capacitance is
@@ -839,10 +842,12 @@ What differs from the 1.125 GHz views:
   ingress still takes a beat per ch_clk cycle, so the banks are accessed as
   often per second as at 1.125 GHz, while the power of the clock network and
   of the registers on ungated clocks rises with the clock.
-  Sign-off measured 63.0 mW on the workload at TT (run r14-record). The
-  block's static drop is then 1.41% on VDD and 1.56% on VSS, over the 1.5%
-  that the block keeps for itself, so a top level that takes the 1.25 GHz
-  grade has 1.44% of the 3% limit left on VSS, not 1.5%.
+  Sign-off measured 63.0 mW on the workload at TT (run release141). The
+  block's static drop is then 1.41% on VDD and 1.15% on VSS, within the
+  1.5% that the block keeps for itself, so the top level keeps its 1.5%.
+  Release 1.4 as released (commit 1acd132) dropped 1.56% on VSS, and a top
+  level that takes that layout has 1.44% of the 3% limit left on VSS. Release
+  1.4.1 is the layout to take (*Summer-LLR plan*, section Static drop).
 - **Bench.** The 1.4 bench is the 1.3 bench with two changes of stimulus:
   each step of the clear-against-drop sweep starts at the next of the five
   ch_clk phases that pclk offers, and the scan run lowers scan_en before its

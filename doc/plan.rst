@@ -1366,6 +1366,23 @@ Three changes of the hold repair, each from what the first layout showed
   port needed one or two hold cells behind its buffer; the buffer now gives
   that delay itself, and the port-net chain adds only what is left.
 
+Static drop (release 1.4.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is 1.2's, and the first 1.4 layout dropped 1.56% on VSS, over the
+1.5% that the block keeps for itself (run r14-record). The drop was local:
+2 to 4 mV over most of the die, and 10.9 mV at lane 6's clock gate and bank
+clock buffer. The pair stood at the west end of a row beside lane 4's bank,
+and the nearest VSS strap on M5 lay over that bank's halo, outside the row,
+so the buffer's current ran 4.7 um along the M1 and M2 rails (about 70 and
+46 ohm/um) to the next strap. Release 1.4.1 therefore moves each bank clock
+buffer whose row has no VSS strap inside it on one side onto the nearest
+strap inside the row, after the 1.2 rule puts it beside its gate. That
+moves two of the eight buffers, costs 40 hold cells (885) and brings VSS to
+1.15% (runs/r14-ir-trials.rst, runs/release-1.4.1.rst). Moving every buffer
+onto a strap would cost 110 hold cells, since it pulls buffers away from
+their gates.
+
 Release 1.5, the wide-bank derivative
 -------------------------------------
 

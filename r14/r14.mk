@@ -18,8 +18,8 @@ R14_VARIANT ?= flow/r14/settings.tcl
 R14_STAGE_FILES = $(filter-out flow/r14/settings.tcl,$(wildcard flow/r14/*.tcl))
 R14_SIGNOFF ?= build/signoff/summer_llr_1250
 R14_CONFIG = signoff/summer_llr_1250.toml
-R14_RECORD_LABEL ?= release 1.4
-R14_RECORD_RUN ?= r14-signoff
+R14_RECORD_LABEL ?= release 1.4.1
+R14_RECORD_RUN ?= release141
 R14_CHECKS = $(R14_BUILD)/checks
 # the bench runs of 1.3, at the grade's core period
 R14_BENCH_RUNS := $(R13_BENCH_RUNS)
@@ -152,7 +152,9 @@ r14-bench-fails-on-12: $(R14_SRC)/applied $(R12_SRC)/applied
 	@echo "PASS r14-bench-fails-on-12: the 1.4 bench's tag race fails on the 1.2 RTL"
 
 # generated records: the spare cells of the 1.4 layout, and the breakdown of a
-# sign-off run of it
+# sign-off run of it (runs/breakdown-1.4.rst is that of 1.4 as released, run
+# r14-record)
+R14_BREAKDOWN ?= runs/breakdown-1.4.1.rst
 .PHONY: r14-spare-list r14-breakdown
 r14-spare-list: $(R14_BUILD)/final.def
 	python3 scripts/spare_list.py $< doc/spares-1.4.rst --label "$(R14_RECORD_LABEL)"
@@ -160,4 +162,4 @@ r14-spare-list: $(R14_BUILD)/final.def
 r14-breakdown: $(R14_BUILD)/final.def
 	python3 scripts/breakdown.py $< --power $(R14_SIGNOFF)/power/instances.tsv \
 	  --config signoff/summer_llr_1250.limits.toml --label "$(R14_RECORD_LABEL), run $(R14_RECORD_RUN)" \
-	  --out runs/breakdown-1.4.rst
+	  --out $(R14_BREAKDOWN)

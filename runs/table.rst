@@ -348,3 +348,23 @@ The record of each run is the file of its name in this folder.
      - 0 router markers, DRC passed
      - 35,568
      - 6,108 cells, 11,874 macros
+   * - r14-ir-trials
+     - 1cee9ec
+     - two 1.4 layouts with bank clock buffers moved onto VSS straps inside their rows, each through signoff run --only ir: all eight moved gave 1.14/1.15% (VDD/VSS), 955 hold cells; the two without a strap on one side gave 1.41/1.15%, 885 hold cells, and were taken
+     - +79.5 (flow)
+     - 0
+     - +12.7 (flow)
+     - no overflow
+     - 0 router markers
+     - 36,233
+     - 6,171 cells, 11,938 macros
+   * - release141
+     - 1cee9ec
+     - signoff run --release on the 1.4.1 layout: SIGNOFF PASS, 31 passed, nothing open, figures within 2% of run r14-record's; IR 1.41% VDD, 1.15% VSS, so make r14-ir-check passes
+     - +86.2
+     - 0
+     - +12.3
+     - no overflow
+     - 0 router markers, DRC passed
+     - 36,233
+     - 6,171 cells, 11,938 macros

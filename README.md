@@ -96,8 +96,22 @@ Six releases stand side by side, each built from committed files by `make`.
   with both bench patches then gave `SIGNOFF PASS summer_llr_1250: 31
   passed` with nothing open, its figures equal to run r14-record's
   (`runs/release-1.4.rst`). **Release 1.4 is commit 1acd132**, at which the
-  checkout stood for that run. Its own IR check fails (see Open), and its
-  place in a clean-checkout `make signoff` has not been run.
+  checkout stood for that run. Its own IR check fails: VSS drops 1.56%
+  against the block's 1.5%.
+
+- **Release 1.4.1** mends that miss. It is 1.4 laid out again with one
+  change to the flow: a bank clock buffer whose row has no VSS strap inside
+  it on one side moves onto the nearest strap inside the row
+  (`flow/r14/sram_buffers.tcl`), which moves two of the eight. The drop was
+  local, at lane 6's clock gate and bank clock buffer at the end of a row
+  beside lane 4's bank, whose nearest strap lies over the bank's halo
+  (`runs/r14-ir-trials.rst`). `signoff run signoff/summer_llr_1250.toml
+  --release` gave `SIGNOFF PASS summer_llr_1250: 31 passed` with nothing
+  open and the figures within 2% of run r14-record's, and `make
+  r14-ir-check` passes at 1.41% on VDD and 1.15% on VSS, for 40 more hold
+  cells (885) (`runs/release-1.4.1.rst`). **Release 1.4.1 is commit
+  1cee9ec.** Its place in a clean-checkout `make signoff` has not been
+  run.
 
 - **Release 1.5** is the wide-bank derivative for a controller whose memory
   library offers the accumulator as 256x256 SRAMs: exactly the 1.3 function,
@@ -159,22 +173,20 @@ metal-only ECO with its per-layer GDS comparison.
 
 Open, each with its reason in the integration notes or a run record:
 
-- A clean-checkout `make signoff` of all five releases within five hours
-  has not been run. One 1.4 sign-off run at `-j 8` peaked at 30.9 GB of the
-  machine's 47 (run r14-record, `scripts/mem_peak.py`), so two sign-off runs
-  at once do not fit with 5 GB to spare, and the runs go one after another.
-  Run one after another, the sign-off runs took 52, 52, 58 and 85 minutes
-  (run r13-signoff) and 125 minutes for 1.4 (run r14-record, partly beside
-  the 1.5 layout), so the five come to about six hours with the layouts,
-  over the five-hour target. The other releases' peaks have not been
-  measured, and raising the jobs of a run made alone is untried.
-- Release 1.4 misses the block's own IR share: sign-off put the static drop
-  at 1.41% on VDD and 1.56% on VSS at 63.0 mW (run r14-record), under the
-  3% limit but over the 1.5% that the block keeps for itself, so `make
-  r14-ir-check`, and with it `make signoff`, fails. The worst point is the
-  clock gate of lane 6 in the west leg. The grid is 1.2's, and the grade's
-  power is 9% higher. A denser grid over the west leg, or a share agreed
-  with the top level, is not done.
+- A clean-checkout `make signoff` of all six configurations (1.0, 1.1, 1.2,
+  1.3, 1.4.1 and 1.5) has not been run, nor has the five-hour target of the
+  1.4 work been met. Two sign-off runs at once do not fit the machine's 47
+  GB: one 1.4 run at `-j 8` peaked at 30.9 GB (run r14-record), the 1.4.1
+  release run at `-j 14` at 34.6 GB and the 1.5 release run at `-j 11` at
+  28.9 GB (`scripts/mem_peak.py`). Run one after another, the sign-off runs
+  took 52, 52, 58 and 85 minutes (run r13-signoff), 69 minutes for 1.4.1
+  alone at `-j 14` (run release141) and 89 minutes for 1.5 at `-j 11`
+  beside two 1.4 layouts (run release15), so the six come to about seven
+  hours with the layouts. The peaks of 1.0 to 1.3 have not been measured.
+- Release 1.4.1's VDD drop (1.41%) is that of 1.4, within the block's 1.5%
+  by 0.09 points, at lane 2's bank clock buffer near the east end of its
+  row. Moving all eight buffers gave 1.14% there for 955 hold cells, and was
+  not taken (`runs/r14-ir-trials.rst`).
 - Release 1.5: its place in a clean-checkout `make signoff`
   (`scripts/signoff.sh` has its steps, but that script has not been run in
   its six-release form). The derivative's bench keeps the weaknesses of 1.3,
@@ -237,30 +249,31 @@ Release 1.0 figures come from run fourth-signoff (commit 770a3a1), release
 r12-signoff (the clean-checkout `make signoff` of commit 7e90797), and release
 1.3 figures from run r13-first-signoff (the 1.3 layout of commit 75c6f2c,
 which later commits rebuild byte for byte; the release run of faf19fb gave
-the same), unless the row names another run. The 1.4 column takes its figures from run r14-record, the sign-off run of
-the 1.4 layout (commit 74422b0 with the 1.4 bench), whose figures the release
-run of commit 1acd132 found equal, and its own checks from runs
-r14-try3 and r14-bench, unless the row names another run. The 1.5 column
+the same), unless the row names another run. The 1.4 column takes its
+figures from run release141, the release run of 1.4.1 (commit 1cee9ec), and
+its own checks from runs release141, r14-try3 and r14-bench; the figures of
+1.4 as released (run r14-record, commit 1acd132) stand in brackets where
+they differ. The 1.5 column
 takes its figures from run release15, the release run of commit 38e6ddc on
 the layout of run wide-measure, unless the row names another run.
 The 1.0 and 1.1 figures of run r12-signoff equal those.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 (run r14-record unless named) | 1.5 (run release15 unless named) |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4.1 (run release141 unless named; 1.4 as released in brackets) | 1.5 (run release15 unless named) |
 |---|---|---|---|---|---|---|---|
-| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk (800 ps in 1.4); 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 | +102.9 ps, TNS 0; the new tag path +278 ps | +83.5 ps at 800 ps (llr_ready into the south half's skid registers), TNS 0 | +88.9 ps, TNS 0 |
-| Hold, all modes, SS and FF | 0 ps; 1.2 and 1.4 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) | +11.6 ps (FF) | +12.0 ps (FF) |
+| Setup, all modes, SS with 5% OCV | 888.9 ps core_clk (800 ps in 1.4); 1.2 goal +50 ps | +77.7 ps (func and capture), TNS 0 | +59.5 ps (the new DROP_COUNT increment), TNS 0 | +102.9 ps, TNS 0 | +102.9 ps, TNS 0; the new tag path +278 ps | +86.2 ps at 800 ps, TNS 0 (1.4: +83.5 ps) | +88.9 ps, TNS 0 |
+| Hold, all modes, SS and FF | 0 ps; 1.2 and 1.4 goal +10 ps | +12.6 ps (FF) | +12.6 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) | +12.3 ps (FF) (1.4: +11.6 ps) | +12.0 ps (FF) |
 | Power, TT, workload | 1.2 goal 60.6 mW, 1.4 goal 64.2 mW | 63.8 mW | 63.8 mW | 57.8 mW | 57.8 mW | 63.0 mW (1.4 goal 64.2 mW) | 46.6 mW (goal 57.8 mW) |
-| Cell area (taps left out) | 1.2 and 1.4 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares | 6,160.8 um2 (two spares in use) | 6,171 um2 (1.4 goal 6,823.4 um2) | 6,108.1 um2 (goal 6,823.4 um2) |
+| Cell area (taps left out) | 1.2 and 1.4 goal 6,823.4 um2 | 6,821.3 um2 | 6,823.4 um2 | 6,160.8 um2, 46.9 of it spares | 6,160.8 um2 (two spares in use) | 6,170.7 um2 (1.4 goal 6,823.4 um2) | 6,108.1 um2 (goal 6,823.4 um2) |
 | Cells added, removed, moved, resized; nets rerouted | 1.3 goals 0 and exactly 7 | | 95, 62, 0, 0; 210 | (new layout) | 0, 0, 0, 0; 7 | (new layout) | (new layout) |
 | Masks changed | 1.3: metal and via only | | full set | full set | 12: M2 to M7, V1 to V6 | full set | full set |
-| Hold cells | 1.2 and 1.4 limit 1,000 | 2,418 | 2,418 | 988 | 988 | 845 (limit 1,000; 1,036 with the 191 HB4 port buffers) | 670 (861 with the 191 HB4 port buffers) |
-| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 35,885 placed) | 2 in use, 334 gates and flops free | 28 clusters, 364 cells (1.0% of 36,192) | 28 clusters, 364 cells |
-| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 310.0 ps late-derated at SS (288.0 ps mean) | the 1.2 trees, unchanged | 330.1 ps late-derated at SS on the flow's wires | 301.7 ps late-derated at SS on sign-off's extraction (309.0 ps on the flow's wires, run wide-measure) |
-| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS | the same as 1.2 | 61.2 ps, 5.5 ps at SS on the flow's wires | 51.2 ps, 8.3 ps at SS on sign-off's extraction |
-| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.41% VDD, 1.56% VSS at 63.0 mW: VSS is over the block's 1.5%, so `make r14-ir-check` fails (sign-off's 3% passes) | 0.81% VDD, 1.22% VSS at 46.6 mW; `make wide-ir-check` passes |
-| SLVT share | 25% of cells | 1.2% | 1.1% | 4.0% (1,442 of 35,885) | 4.0% | 3.4% (1,215 of 36,192) | 2.6% |
+| Hold cells | 1.2 and 1.4 limit 1,000 | 2,418 | 2,418 | 988 | 988 | 885 (limit 1,000; 1,076 with the 191 HB4 port buffers) (1.4: 845) | 670 (861 with the 191 HB4 port buffers) |
+| Spare cells | about 1% of the cells | none | none | 28 clusters, 364 cells (1.0% of the 35,885 placed) | 2 in use, 334 gates and flops free | 28 clusters, 364 cells (1.0% of 36,233) | 28 clusters, 364 cells |
+| core_clk insertion, func and capture | 350 ps | 311.1 ps late-derated at SS | 311.6 ps | 310.0 ps late-derated at SS (288.0 ps mean) | the 1.2 trees, unchanged | 325.4 ps late-derated at SS on sign-off's extraction (1.4: 330.1 ps on the flow's wires) | 301.7 ps late-derated at SS on sign-off's extraction (309.0 ps on the flow's wires, run wide-measure) |
+| Skew within core_clk, ch_clk | 80 ps | 36.6 ps, 2.2 ps at SS | 36.6 ps, 2.2 ps | 41.0 ps, 5.0 ps at SS | the same as 1.2 | 58.3 ps, 4.1 ps at SS on sign-off's extraction (1.4: 61.2, 5.5 ps on the flow's wires) | 51.2 ps, 8.3 ps at SS on sign-off's extraction |
+| Static IR drop, of the 0.7 V supply | 3% per rail, 1.5% kept by the block | 1.27% VDD, 1.08% VSS at 63.8 mW | the same | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.34% VDD, 1.38% VSS at 57.8 mW | 1.41% VDD, 1.15% VSS at 63.0 mW, so `make r14-ir-check` passes (1.4: 1.41%, 1.56%, over the block's 1.5% on VSS) | 0.81% VDD, 1.22% VSS at 46.6 mW; `make wide-ir-check` passes |
+| SLVT share | 25% of cells | 1.2% | 1.1% | 4.0% (1,442 of 35,885) | 4.0% | 3.3% (1,203 of 36,233) | 2.6% |
 | Outline, pins, pin order | those of 1.0 | 49,018 um2 L | unchanged | unchanged ([frozen] and [[rebuilt]]) | unchanged | unchanged ([frozen] against 1.3 and [[rebuilt]] passed) | unchanged ([frozen] against 1.3 and [[rebuilt]] passed) |
-| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with | 32,043 synthesized, 36,192 placed without taps | 31,795 synthesized, 35,568 placed without taps |
+| Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with | 32,043 synthesized, 36,233 placed without taps | 31,795 synthesized, 35,568 placed without taps |
 | Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0 router markers; DRC passed (106 of 529 windows) | 0 router markers; DRC passed (106 of 529 windows) |
 | Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same | the same | 0; 1,000; 1,000; 256 (make r14-bench and sign-off's bench, 800 ps) | 0; 1,000; 1,000; 256 (sign-off's bench and make wide-bench) |
 | CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) | 1,100 s, 24 steps (fresh clone of faf19fb, beside the 1.3 release run) | 1,285 s, 30 steps (fresh clone of a508f2c, beside the 1.4 sign-off run) | 1,794 s, 34 steps, with the 1.5 flow through placement and its early sign-off run (fresh clone of 4de82e4, alone; 2,173 s for b6229a0 beside the 1.4 release run) |
@@ -293,7 +306,7 @@ signoff` and `make r13-flow`.
 | Command | What it does |
 |---|---|
 | `make synth`, `make place`, `make flow-final` | release 1.0: synthesis, placement, and the rest to GDS, picture and clock check |
-| `make signoff` | everything, for all five releases: the layouts, the sign-off runs and every own check |
+| `make signoff` | everything, for all six configurations (1.0 to 1.3, 1.4.1 and 1.5): the layouts, the sign-off runs and every own check |
 | `make eco1-flow` | release 1.1: the patched copy, its synthesis and the ECO on build/flow/final.odb, in build/eco1 |
 | `make r12-flow` | release 1.2: the patched copy, synthesis with clock gating and every stage with the variant's hooks, in build/r12 |
 | `make r13-flow` | release 1.3: the patched copy, its synthesis and the metal-only ECO on build/r12/final.odb, with GDS and pictures, in build/r13 |
