@@ -65,7 +65,12 @@ static drop VDD, VSS                 1.41%, 1.56%      1.41%, 1.15%
 wire length                          317,735 um        317,586 um
 ===================================  ================  ==================
 
-The breakdown of this run is runs/breakdown-1.4.1.rst, and the spare list
+The hand-off views and timing models were written again from this run's
+extraction, one session a corner (``make r14-views VIEWS_PARASITICS=signoff
+R14_SIGNOFF=build/signoff/release141``). The models agree with block timing
+within 0.4 ps but for the scan bounds that no model carries
+(runs/r14-signoff-models.rst, now of the 1.4.1 layout). The breakdown of this
+run is runs/breakdown-1.4.1.rst, and the spare list
 doc/spares-1.4.rst was written again from this layout, where legalization
 moved five spare cells of clusters 17 and 18 by at most 0.3 um. Release 1.4 (commit
 1acd132) stays as it was signed off, with its IR miss listed.
