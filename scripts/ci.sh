@@ -3,9 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Cores, 15 in all. The sign-off function checks are the longest steps: those
-# of release 1.0 take 8 and those of release 1.3 on its patched copy 5,
-# throughout. The mutant draws of the patched copies took 1,455 s in a fresh
+# Cores, 15 in all. The sign-off function checks of release 1.0 are the
+# longest step and take 10 throughout, and the lock and design checks of
+# release 1.3 on its patched copy 1. The mutant draws of the patched copies took 1,455 s in a fresh
 # clone (1.2), against 1,016 s for 1.0's, and did not go faster on more cores,
 # so CI leaves them to make signoff. Releases 1.1 and 1.2 have the RTL of 1.3
 # but for one line, and benches that the later patches only extend, so their
@@ -15,8 +15,8 @@ cd "$(dirname "$0")/.."
 # wide-bank derivative take 2 each and the other checks of the placed designs 1
 # each. The 1.4 and 1.5 flows stop after placement here; their trees, routing,
 # sign-off runs and own checks are left to make signoff and make wide-flow.
-signoff_jobs=8
-patched_signoff_jobs=5
+signoff_jobs=10
+patched_signoff_jobs=1
 bench_jobs=2
 export FLOW_THREADS=2
 early_jobs=2
@@ -61,15 +61,17 @@ step signoff-function signoff_step signoff/summer_llr.toml build/signoff/ci-func
     --only lock,design,bench,mutants,coverage -j "$signoff_jobs" &
 signoff_pid=$!
 
-# The same on release 1.3, whose patched copy holds every patch of 1.2 and the
-# 1.3 RTL and bench patches. The 1.2 copy differs from it by the one RTL line and
-# the tag race, so its sign-off function checks are left to make signoff. The
-# coverage of the 1.3 copy is left to make signoff too: its RTL is 1.0's but
-# for the two patches, whose lines the 1.3 bench runs here, and a second
-# coverage build made this the longest step of CI.
+# The lock and design checks on release 1.3, whose patched copy holds every
+# patch of 1.2 and the 1.3 RTL and bench patches. The 1.2 copy differs from it
+# by the one RTL line and the tag race, so its sign-off function checks are left
+# to make signoff. So are the bench and coverage checks of the 1.3 copy: the
+# sign-off bench compiles the bench's one long function at -Os, which took 24
+# minutes beside the other steps, while its runs took seconds. The same runs
+# go through our own build of the 1.3 bench in both simulators below (step
+# r13-bench), with the white-box monitors that the sign-off bench leaves out.
 r13_function() {
     make r13-sources && signoff_step signoff/summer_llr_r13.toml build/signoff/ci-r13-function \
-        --only lock,design,bench -j "$patched_signoff_jobs"
+        --only lock,design -j "$patched_signoff_jobs"
 }
 step r13-signoff-function r13_function &
 r13_signoff_pid=$!
@@ -79,7 +81,7 @@ function_group() {
     step bench make -k -j "$bench_jobs" bench-sim bench-verilator-extra BENCH_BUILD_JOBS=1
     step eco1-bench make -k -j "$bench_jobs" eco1-bench-sim
     step r12-bench make -k -j "$bench_jobs" r12-bench-sim
-    step r13-tag-race make -k -j "$bench_jobs" r13-bench-sim R13_BENCH_RUNS="+test=error_tag_clear +test=mapping"
+    step r13-bench make -k -j "$bench_jobs" r13-bench BENCH_BUILD_JOBS=2
     step r13-bench-fails-on-12 make r13-bench-fails-on-12 BENCH_BUILD_JOBS=2
     step r12-hold-check-cases make r12-hold-check-cases
     step sram-wrapper sh tests/sram/run.sh tb/models build/ci/sram
