@@ -119,3 +119,37 @@ beside the function checks at eight and five, 19 threads on 15 cores. The
 third early run, the derivative's, is what the 1.5 steps added; giving the
 early runs fewer neighbours, or running the derivative's after the others,
 is untried.
+
+Back under the aim
+------------------
+
+A fresh clone of commit 4ac8633, alone on the machine, in which the 1.3 copy's
+sign-off function checks no longer ran coverage and each early sign-off run
+started as soon as its own placement stood, passed ``.ci/run`` with an empty
+HOME: ``ci: 34 passed, 0 failed`` in 1,466 s. The 1.3 function checks were
+still the long pole (1,466 s, 1.0's took 1,262 s), and their bench check
+showed why. Its Verilator model was compiled from 00:57:13 to 01:21:14, and
+its twelve runs then took 0.2 to 3.2 s each. Sign-off builds the bench at
+-Os, and the bench's one long function (tb/tb.mk) compiles on one core, which
+took 24 minutes beside the other steps.
+
+CI therefore keeps sign-off's lock and design checks on the 1.3 copy and runs
+every 1.3 bench run in both simulators from our own -O0 build (``make
+r13-bench``, which also keeps the white-box monitors that the sign-off bench
+leaves out), in place of the two tag-race runs in the simulator. The 1.3
+sign-off bench and coverage checks stay in ``make signoff`` and in every 1.3
+release run. The 1.0 function checks take 10 jobs instead of 8. A fresh clone
+of commit 6ab0136, alone on the machine, passed ``.ci/run`` with an empty
+HOME: ``ci: 34 passed, 0 failed`` in 886 s.
+
+=====================================  ===========  ===========
+Step                                   4ac8633 (s)  6ab0136 (s)
+=====================================  ===========  ===========
+signoff-function (1.0)                 1,262        878
+r13-signoff-function                   1,466        11
+r13-tag-race / r13-bench               2            128
+signoff-early                          892          831
+r14-signoff-early                      733          678
+wide-signoff-early                     707          672
+total                                  1,466        886
+=====================================  ===========  ===========

@@ -192,8 +192,6 @@ Open, each with its reason in the integration notes or a run record:
   its six-release form). The derivative's bench keeps the weaknesses of 1.3,
   and the column-step run is not in sign-off's bench (`wide/design.json`
   lists the 1.3 runs), so only `make wide-column-step` runs it.
-- CI takes 1,794 s alone (`runs/ci-time.rst`), over its 20-minute aim,
-  since the derivative's early sign-off run joined the two others.
 - The 1.0 to 1.3 benches keep the scan run's fault that the 1.4 bench mends:
   their capture can raise test_mode with scan_en left high by the
   mission-mode wiggle, which their random draws happen to avoid at 888.9 ps
@@ -276,7 +274,7 @@ The 1.0 and 1.1 figures of run r12-signoff equal those.
 | Size | about 48,000 cells (estimate) | 35,750 synthesized, 41,473 routed | 36,386, 41,506 | 31,594 synthesized, 35,885 placed without taps (41,483 with) | the 1.2 cells; 31,571 in the resynthesis that equivalence compares with | 32,043 synthesized, 36,233 placed without taps | 31,795 synthesized, 35,568 placed without taps |
 | Router markers, DRC | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0 router markers; DRC passed (106 of 529 windows) | 0 router markers; DRC passed (106 of 529 windows) |
 | Ingress stalls, rate, peak issue, map time | 0; 1,000; 1,200; 256 | 0; 1,000; 1,000; 256 | the same | the same | the same | 0; 1,000; 1,000; 256 (make r14-bench and sign-off's bench, 800 ps) | 0; 1,000; 1,000; 256 (sign-off's bench and make wide-bench) |
-| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) | 1,100 s, 24 steps (fresh clone of faf19fb, beside the 1.3 release run) | 1,285 s, 30 steps (fresh clone of a508f2c, beside the 1.4 sign-off run) | 1,794 s, 34 steps, with the 1.5 flow through placement and its early sign-off run (fresh clone of 4de82e4, alone; 2,173 s for b6229a0 beside the 1.4 release run) |
+| CI time | about 20 minutes | 644 s | 1,472 s (two releases) | 1,060 s, 22 steps, all three releases (fresh clone of dcd24cc, partly beside the 1.2 release run) | 1,100 s, 24 steps (fresh clone of faf19fb, beside the 1.3 release run) | 1,285 s, 30 steps (fresh clone of a508f2c, beside the 1.4 sign-off run) | 886 s, 34 steps, with the 1.5 flow through placement and its early sign-off run (fresh clone of 6ab0136, alone; 1,794 s for 4de82e4 before the 1.3 copy's bench left CI, `runs/ci-time.rst`) |
 
 ## Building and testing
 
@@ -285,23 +283,27 @@ The test command, which CI runs from a fresh clone, is
     bash scripts/ci.sh
 
 It runs, side by side on pinned core counts, the sign-off command's function
-checks of release 1.0 (lock, design, bench, coverage, mutants) and of release
-1.3 on its patched copy (the same without mutants), the testbench runs in
-both simulators, the 1.1 and 1.2 benches and the 1.3 tag race in the
-simulator, the 1.3 bench against the 1.2 RTL (which must fail), the own
-simulations and check cases, and the 1.0 and 1.2 flows through placement,
-then the checks of the placed designs, the equivalence proofs, the scan shift
-simulation and the early sign-off run. For release 1.4 it runs the flow
-through placement, the grade's early sign-off run, the equivalence proof and
-floorplan check of the placed design, the OCC simulation at 800 ps and the
-path classes' bad inputs; the grade's tree, routing, sign-off run, bench and
-other own checks are left to `make signoff` and `make r14-flow`. It ends with a line `ci: N passed, N
-failed`. CI leaves out the sign-off function checks of 1.1 and 1.2, since
-their RTL differs from 1.3's by one line and their benches are ones that the
-later patches only extend, and the mutant draws of the patched copies, which
-took 1,455 s in a fresh clone whatever the cores; `make signoff` covers
-them. The 1.3 ECO stage needs the routed 1.2 layout, so it runs only in `make
-signoff` and `make r13-flow`.
+checks of release 1.0 (lock, design, bench, coverage, mutants) and its lock
+and design checks of release 1.3 on its patched copy, the testbench runs in
+both simulators, the 1.1 and 1.2 benches in the simulator, every 1.3 bench
+run in both simulators from our own build, the 1.3 bench against the 1.2 RTL
+(which must fail), the own simulations and check cases, and the 1.0 and 1.2
+flows through placement, then the checks of the placed designs, the
+equivalence proofs, the scan shift simulation and the early sign-off run. For
+release 1.4 and the 1.5 derivative it runs the flow through placement, the
+early sign-off run, the equivalence proof and floorplan check of the placed
+design, and for 1.4 the OCC simulation at 800 ps and the path classes' bad
+inputs; their trees, routing, sign-off runs, benches and other own checks
+are left to `make signoff`, `make r14-flow` and `make wide-flow`. It ends
+with a line `ci: N passed, N failed`. CI leaves out the sign-off function
+checks of 1.1 and 1.2, since their RTL differs from 1.3's by one line and
+their benches are ones that the later patches only extend, the sign-off
+bench and coverage checks of the 1.3 copy, whose -Os bench build took 24
+minutes beside the other steps while its runs took seconds
+(`runs/ci-time.rst`), and the mutant draws of the patched copies, which took
+1,455 s in a fresh clone whatever the cores; `make signoff` and every
+release run cover them. The 1.3 ECO stage needs the routed 1.2 layout, so it
+runs only in `make signoff` and `make r13-flow`.
 
 | Command | What it does |
 |---|---|
