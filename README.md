@@ -21,13 +21,16 @@ has the decoder's notch in the northeast, the west-leg banks in the
 northwest, the south-leg banks in the southeast and the table SRAM near the
 inner corner. Standard cells are grey and clock nets in colour, and fill cells
 and signal wires are hidden. The pictures of 1.2 and 1.0 are
-`doc/images/final-1.2.png` and `doc/images/final.png`, and that of the
-1.5 derivative, with its four wide banks, `doc/images/final-1.5.png` (`make
+`doc/images/final-1.2.png` and `doc/images/final.png`, that of release
+1.4.1 `doc/images/final-1.4.1.png` (`make r14-flow`, run release141; 1.4 as
+released is `doc/images/final-1.4.png`), and that of the 1.5 derivative, with its four wide banks, `doc/images/final-1.5.png` (`make
 wide-flow`, the layout of runs wide-measure and release15).
 
 ## Status
 
-Six releases stand side by side, each built from committed files by `make`.
+Six releases stand side by side, each built from committed files by `make`:
+1.0 to 1.3, 1.4.1 (which takes the place of 1.4, whose layout its own
+release commit 1acd132 builds) and 1.5.
 
 - **Release 1.0** is commit 770a3a1, signed off by `signoff run --release`
   with nothing open (`runs/release-1.0.rst`) and by a clean-checkout `make
