@@ -213,7 +213,9 @@ Open, each with its reason in the integration notes or a run record:
   stimulus is unchanged.
 - 1.4's port buffers on 191 in\_ and apb\_ inputs are HB4 delay cells. They
   count as port buffers, as every port buffer does; counted as hold cells they
-  would make 1,036 against the limit of 1,000 (`runs/r14-trials.rst`).
+  would make 1,076 in 1.4.1 (1,036 in 1.4) against the limit of 1,000
+  (`runs/r14-trials.rst`, `runs/release-1.4.1.rst`). The 1.5 derivative takes
+  the same port buffers: 861 with them, against 670 without.
 
 - The 1.3 tag race at the ports: the sweep across the reset's release also
   accepts the 1.2 outcome, so there only the same-cycle sweep and the replay
