@@ -217,9 +217,10 @@ Writes to read-only registers and reads of ARM and ABORT complete without an
 error and change nothing (reads return 0). They are core accesses, so while the
 core is in reset they end with apb_pslverr like every other core access. An
 access to any other address ends with apb_pslverr in the second access cycle
-and changes nothing, also while the core is in reset. Unused bits read as 0
-and are ignored on writes. All registers but IRQ_ENABLE, the table staging
-register and the tables themselves live in the core domain.
+(later just after a pclk reset, see Resets) and changes nothing, also while
+the core is in reset. Unused bits read as 0 and are ignored on writes. All
+registers but IRQ_ENABLE, the table staging register and the tables themselves
+live in the core domain.
 
 ARM ends with apb_pslverr, sets ERROR.arm_refused and changes nothing if the
 read count is 0 or the slot is not idle. ABORT ends with apb_pslverr, sets
@@ -327,10 +328,10 @@ ch_clk cycles if the FIFO has room. After core_rst_n rises, APB accesses to
 core registers may still end with apb_pslverr, and then change nothing, for up
 to 8 pclk cycles, and are then served. After pclk_rst_n rises, a transfer may
 start on the first pclk edge. The APB domain leaves reset on the third edge,
-so a transfer to a register of the APB domain whose setup phase is on the
-first or second edge is answered in the fourth or third access cycle. apb_irq
-is not forced low at once: it falls on the fourth rising pclk edge after
-pclk_rst_n falls (three edges of the reset synchronizer and its own register),
+so a transfer to a register of the APB domain or to an unmapped address whose
+setup phase is on the first or second edge is answered in the fourth or third
+access cycle. apb_irq is not forced low at once: it falls on the fourth rising
+pclk edge after pclk_rst_n falls (three edges of the reset synchronizer and its own register),
 or on the fifth if the fall comes too close to an edge to be sampled there. The tables survive every reset.
 
 Test
