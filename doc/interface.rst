@@ -309,9 +309,10 @@ core_rst_n      Drops every beat in the ingress FIFO and the core pipeline, retu
                 path and holds llr_valid low. APB accesses to core registers and to the tables,
                 all but IRQ_ENABLE accesses and TABLE_LO writes, end with apb_pslverr while the core is
                 in reset: from the fourth pclk edge after core_rst_n falls they end with
-                apb_pslverr in the second access cycle, and one started earlier ends by the
-                sixth edge, with apb_pslverr unless its acknowledge has already crossed. The
-                tables are kept. A TABLE_HI write in flight ends with apb_pslverr unless its
+                apb_pslverr in the second access cycle (later just after a pclk reset, see
+                below), and one started earlier ends by the sixth edge, with apb_pslverr
+                unless its acknowledge has already crossed. The tables are kept. A TABLE_HI
+                write in flight ends with apb_pslverr unless its
                 acknowledge has already crossed, and the table then holds its old or its new
                 word whole, so firmware rewrites a table whose TABLE_HI write ended with
                 apb_pslverr. The staging register is in pclk and keeps a TABLE_LO write across
@@ -328,9 +329,10 @@ ch_clk cycles if the FIFO has room. After core_rst_n rises, APB accesses to
 core registers may still end with apb_pslverr, and then change nothing, for up
 to 8 pclk cycles, and are then served. After pclk_rst_n rises, a transfer may
 start on the first pclk edge. The APB domain leaves reset on the third edge,
-so a transfer to a register of the APB domain or to an unmapped address whose
-setup phase is on the first or second edge is answered in the fourth or third
-access cycle. apb_irq is not forced low at once: it falls on the fourth rising
+so a transfer to a register of the APB domain, to an unmapped address, or,
+while the core is in reset, to a core register or a table, whose setup phase
+is on the first or second edge is answered in the fourth or third access
+cycle. apb_irq is not forced low at once: it falls on the fourth rising
 pclk edge after pclk_rst_n falls (three edges of the reset synchronizer and its own register),
 or on the fifth if the fall comes too close to an edge to be sampled there. The tables survive every reset.
 
